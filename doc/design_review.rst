@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. Every fault below was shown with a
+failing case, and the design carries its fix. Rows DR-13 to DR-15 come from a
+second reading of the plan, about resets and status. The last column names
+the testbench run (``+test=NAME``) or the flow check that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-01
+     - high
+     - Each candidate waited eight cycles while its eight result words were
+       written. Back-to-back 16x8 or 8x16 CUs at L = 8 then took
+       6 x (16 + 8) = 144 cycles against the pair stage's 128, and 8x8 at
+       L = 4 also took 144, over the goal of 140.
+     - A 65 x 22-bit holding register takes the sums at the candidate's last
+       chunk and drains into the result bank while the next candidate
+       accumulates. A CU takes N*S/L cycles plus the bank turns.
+     - test=workload (FIGURE cu8_cycles and cu64_cycles), test=sizes with
+       b2b16x8.hex (interval 128 at L = 8), and the throughput table from
+       the model.
+   * - DR-02
+     - high
+     - The stage from the read registers to the prefix registers held lane
+       select, a 10-bit absolute difference, an 8-value sum to 13 bits and
+       about 100 um of wire: 945 to 1,090 ps at SS, while the SRAM stage
+       used about 300 ps.
+     - The absolute difference moves into the SRAM stage, and the edge-1
+       registers hold 160 bits of differences. The complement of a right run
+       is folded into the accumulate. Both channels of bank read data lie
+       within about 30 um of the difference logic.
+     - Per-stage slack at SS on the placed netlist, recorded in runs/. The
+       stage balance after routing is checked once the design is routed.
+   * - DR-03
+     - high
+     - The M8 straps run horizontally like the M2 rails and the macros' M4
+       stripes, so stacks from M8 reached about 28 of 274 VDD rails, and an
+       even M9 pitch could miss the 8.36 um wide 256x32 macro.
+     - Stacks run from the M2 rails and from the macro M4 stripes up to M9 at
+       every crossing, M8 ties the M9 straps, and every macro lies under at
+       least two M9 straps of each net.
+     - Power grid check of each net in the CI flow, and sign-off's grid and
+       IR checks.
+   * - DR-04
+     - high
+     - The kit's models of fakeram_256x128 and fakeram7_256x32 OR a write into
+       the old word, so a candidate written over an older one in a
+       prediction bank read back corrupted, and in four-state simulation
+       every zero bit read unknown. fakeram7_64x256 has no model at all.
+     - The project models all three macros in sim/ with the LEF pins. A
+       write replaces the word and a read returns the word before the edge.
+     - test=workload, whose twelve back-to-back CUs reuse every bank.
+   * - DR-05
+     - high
+     - With a synchronizer on ``hresetn`` the bus domain left reset two edges
+       late, so a MODE write in the first cycle after the reset was answered
+       OKAY and lost.
+     - The bus domain uses ``hresetn`` directly as a synchronous reset.
+       Only ``core_rst_n`` is synchronized.
+     - test=bus_reset (MODE written in the first cycle after ``hresetn``
+       rises and read back).
+   * - DR-06
+     - high
+     - A reset of one domain alone raced the descriptor handshake. A bus
+       reset just after a CU_SIZE OKAY could deliver the descriptor or not,
+       a short core reset could pass unseen by the bus side, and the streams,
+       framed only by the descriptor count, were misframed for every later
+       CU.
+     - An hclk copy of the core reset clears the held descriptor and drives
+       core_up and the CU_SIZE ERROR window. Only that copy resets the
+       handshake source. The handshake synchronizers have no reset, the
+       request rises only while the acknowledge is low, and the core takes a
+       request only after it has seen it low. Both streams restart at a CU
+       boundary.
+     - test=handshake, test=core_reset and test=bus_reset, each checking
+       every later result against the model, and sign-off's crossing check.
+   * - DR-07
+     - high
+     - A value-dependent ERROR with zero wait states ran from ``hwdata`` (in
+       at 1.0 ns) to ``hresp`` (out 1.0 ns before the edge), -30 ps. A
+       second CU_SIZE write right behind the first also saw desc_free still
+       1 and overwrote the held descriptor.
+     - MODE and CU_SIZE writes take one wait state. The value and desc_free
+       are checked at its end, after the effect of the write before, and
+       then the write ends with OKAY or the two-cycle ERROR.
+     - test=ahb (MODE = 7, CU_SIZE 64x8 and 8x64, two CU_SIZE writes back to
+       back), and the port budgets of ``hresp`` and ``hreadyout`` in
+       sign-off timing.
+   * - DR-08
+     - high
+     - With synchronous resets and clock gates driven by valid bits, a result
+       held under ``res_ready`` = 0 stayed in a gated queue through a core
+       reset and came out as the result of a dropped CU. At power-up the
+       gated flops stayed unknown.
+     - Every clock gate's enable includes its domain's reset, so no flop
+       that needs a reset sits behind a gate the reset cannot open.
+     - test=core_reset (a result waiting under ``res_ready`` = 0 when the
+       reset comes), test=backpressure, and the four-state reset
+       simulation.
+   * - DR-09
+     - medium
+     - The running minimum took only a strictly lower cost, so the winner
+       depended on which pairs were scored in the same cycle. With source all 0, candidate 1
+       equal to the source and the others all 1 (8x8, N = 6), split 49
+       (angleIdx 21, distanceIdx 3) costs 6 for p = 5, but a schedule that
+       meets p = 6 first keeps it.
+     - Every comparison in the minimum tree and the running minimum takes
+       the key {cost, s, p} as one number.
+     - test=ties, whose first CU is this case (cost 6, split 49, pair 5 in
+       the model), followed by CUs with few distinct sample values.
+   * - DR-10
+     - medium
+     - The pair stage's fill (first reads, cost, two tree stages and the
+       running minimum) made the 8x8 interval 135 to 138 cycles when the
+       next CU waited for it.
+     - Group 0 of the next CU is read during group 7 of this one, the totals
+       are double-buffered, the running minimum loads on split 0's first
+       half, and a result bank is released at its last read, so the interval
+       is 128.
+     - test=workload (FIGURE cu8_cycles).
+   * - DR-11
+     - medium
+     - Utilization was taken over the core less the keep-out, where
+       sign-off uses the whole core (53.6% against 52.2%), and scan, hold
+       delay cells on the SRAM inputs and repair could add 8 to 24% of cell
+       area after the outline was sized.
+     - One definition, measured by the project's script. The outline is
+       fixed at RTL freeze from the first routed cell area, with the hold
+       cells budgeted.
+     - scripts/check_floorplan.py in CI, and runs/ comparing the frozen and
+       final figures.
+   * - DR-12
+     - low
+     - Each split unit loads the chunk total twice, so one total register
+       per quadrant of 16 split units drives 33 loads or more.
+     - Two total registers serve each set of 16 split units.
+     - scripts/check_fanout.py on the placed netlist, and sign-off's fanout
+       check.
+   * - DR-13
+     - high
+     - The hclk copy of the core reset asserted straight from the pin. With
+       a CU_SIZE write in its check cycle and ``core_rst_n`` falling 0.1 ns
+       before the hclk edge, the response could turn to ERROR inside the
+       output budget, so the master saw OKAY while the slave went on to an
+       ERROR cycle in the next transfer. Flops in their setup window could
+       disagree, and ``src_ready``, ``pred_ready`` and ``res_valid`` fell in
+       mid-cycle.
+     - Each reset synchronizer captures the assertion at once and passes it
+       through two more flops before any logic or port, so assertion and
+       release both arrive at a clock edge. ``core_rst_n`` must stay low for
+       at least one hclk period.
+     - test=core_reset (CU_SIZE writes in every hclk cycle around both edges
+       of ``core_rst_n``, every response and result checked) and
+       test=handshake.
+   * - DR-14
+     - high
+     - The bus domain takes ``hresetn`` into flop inputs, but the pin had
+       only a driver and a load, so its release was not timed. A release
+       that reached the address flops before the transfer flag could answer
+       a MODE write OKAY and lose it.
+     - The functional constraints time ``hresetn`` against hclk like the
+       other bus inputs (1.0 ns maximum, 0 minimum), and the interface gives
+       it as a synchronous input.
+     - Timing of the CI flow, which fails on an unconstrained endpoint, and
+       test=bus_reset (an access in the first cycle after the reset).
+   * - DR-15
+     - medium
+     - STATUS.busy was not defined. Read right after a CU_SIZE OKAY it could
+       show 0 while the descriptor was still on its way, and a driver that
+       waited for busy = 0 before a core reset would then drop an accepted
+       CU or a result not yet taken.
+     - busy reads 1 from the accepted CU_SIZE write, in the very next
+       transfer, until that CU's result has transferred on ``res_*``. It is
+       the OR of the held descriptor, the handshake and the synchronized
+       core busy flag, which rises no later than the acknowledge.
+     - test=ahb (STATUS read in the transfer after a CU_SIZE OKAY, and
+       polled until the result has transferred).
