@@ -1,0 +1,182 @@
+Floorplan, power grid and clocking
+==================================
+
+gpm is laid out flat as one rectangle of about 1.5:1 with ten SRAM macros. The sample banks stand as four
+columns on the west edge, the two result banks are stacked on the east edge, and the region array fills the
+middle. The power grid is fed over vertical M9 straps, and the north-east corner is kept free for the chip's
+thermal and voltage sensor. This page gives the sizes and the reasons for them. The scripts that build it are
+``flow/floorplan.tcl``, ``flow/pdn.tcl`` and ``flow/scan.tcl``, and every figure you can change stands in
+``flow/settings.tcl``.
+
+Outline
+-------
+
+Utilization is the area of the standard cells (taps included, fill and decap not) and the macros over the
+core less the 30 x 30 um keep-out. The target is 53%. ``scripts/floorplan_size.py`` sizes the core from the
+synthesized cell area, with these allowances for what the layout adds later:
+
+=========================  ==============  =========================================
+Allowance                  Value           Reason
+=========================  ==============  =========================================
+Scan flops                 12% of cells    SDFH is larger than DFFHQN
+Repair and clock tree      10% of cells    buffers, resizing and clock buffers
+Taps                       1% of cells     one tap about every 25 um of row
+Hold cells                 450 um2         about 1,250 SRAM inputs need delay cells
+=========================  ==============  =========================================
+
+With the first full synthesis (5,796 um2 of cells, 10,135 um2 of macros) this gives:
+
+.. math::
+
+   A_{core} = \frac{5796 \times 1.23 + 450 + 10135}{0.53} + 900 = 34{,}320\ \mathrm{um^2}
+
+The core is 226.80 x 151.20 um, which is a ratio of 1.50 and a utilization of 53.0% with the allowances.
+Both sides are multiples of 2.16 um, so that the core holds whole sites (0.054 um) and whole rows (0.27 um).
+The die adds a margin of 2.16 um on each side and measures 231.12 x 155.52 um. The outline is fixed at RTL
+freeze from the cell area of the first routed database. Until then it follows the synthesized netlist.
+
+Macros
+------
+
+Every macro is found by its master and placed on the site and row grid, which also puts it on the 1 nm
+manufacturing grid. All fakeram pins lie on M4 along one edge, so the orientation decides which channel
+they face.
+
+=====================  ======================  ===========  ==============================================
+Macro                  Size (um)               Orientation  Place
+=====================  ======================  ===========  ==============================================
+src0 fakeram_256x128   16.72 x 84.0            MY           first column, pins east
+src1 fakeram_256x128   16.72 x 84.0            R0           second column, pins west
+pred0 fakeram_256x128  16.72 x 84.0            MY           third column, pins east
+pred1 fakeram_256x128  16.72 x 84.0            R0           fourth column, pins west
+fakeram7_256x32 (4)    8.36 x 42.0             as above     under its 256x128, flush with its pin edge
+fakeram7_64x256 (2)    33.25 x 46.8            R0           east edge, stacked from the south, pins west
+=====================  ======================  ===========  ==============================================
+
+The columns sit against the north edge with a 2.16 um halo, so that a strip of about 21 um of rows stays free
+under them for the register slave and the descriptor queue next to the AHB-Lite pins. Across the columns, from
+the west edge of the core:
+
+================================  ===========  ===================================================
+Space                             Width (um)   Holds
+================================  ===========  ===================================================
+West margin                       10.80        stream input registers
+src0 column                       16.72
+Source channel                    12.96        source word register, hold cells on the bank pins
+src1 column                       16.72
+Difference gap                    21.60        absolute difference and difference registers
+pred0 column                      16.72
+Prediction channel                12.96        prediction word register, hold cells
+pred1 column                      16.72
+================================  ===========  ===================================================
+
+The columns end 125.2 um from the west edge of the core. The middle of the difference gap lies 34 um from the
+middle of each channel, so both banks' read data reach the difference registers within the SRAM stage. The two
+banks at a channel have 340 inputs between them, and five delay cells on each take about 170 um2 of the
+channel's 1,630 um2. The region array takes the 68 um between the columns and the result banks, and the strip under the
+columns.
+
+Pins
+----
+
+Pins are placed on M4 (west and east edges) and M5 (north and south edges), by side:
+
+==============================================  ======  ======================================
+Ports                                           Edge    Stretch
+==============================================  ======  ======================================
+``src_valid``, ``src_ready``, ``src_data``      west    north half
+``pred_valid``, ``pred_ready``, ``pred_data``   west    south half
+``res_*``                                       south   east half, from 10 um past the middle
+AHB-Lite ports, ``hclk``, ``hresetn``           south   west half, to 10 um before the middle
+``core_clk``, ``core_rst_n``                    south   20 um at the middle
+``test_mode``, ``scan_en``, ``scan_in``,        north   west of the keep-out
+``scan_out``
+==============================================  ======  ======================================
+
+Keep-out
+--------
+
+The 30 x 30 um square at the north-east corner of the die has no cells, rows or M1 to M7 shapes. It carries a
+placement blockage and routing blockages on M1 to M7, and the rows that reach it are cut back 1.08 um short of
+it before the taps are placed, so no rail, tap or stack is drawn there. Only the M8 and M9 straps cross it.
+
+Power grid
+----------
+
+=====  ==========  ===============================  ==============================================
+Layer  Direction   Shape                            Role
+=====  ==========  ===============================  ==============================================
+M1     horizontal  0.018 um rails on the rows       cell supply pins
+M2     horizontal  0.018 um rails on the rows       the foot of every stack
+M8     horizontal  0.08 um straps, 10.8 um pitch    ties the M9 straps together
+M9     vertical    0.96 um straps, 3.52 um pitch    the block's supply pins, fed from above
+=====  ==========  ===============================  ==============================================
+
+M2, M4 and M8 all run horizontally, so a stack from M8 would meet only the few rails under it. Each M2 rail
+therefore gets a via stack up to M9 at every crossing with an M9 strap of its net, and each macro gets stacks
+from its M4 supply stripes to every M9 strap of the same net above it. The stacks are held to two cut
+columns with a cut pitch of 0.114 um, the larger of the pitches that the deck needs on V6 and V8, so that a stack blocks only a few
+M3, M5 and M7 tracks under a strap.
+
+M8 runs along the rails too, so an M8 strap that covered a rail would block every stack of that rail. Each M8
+strap is therefore 0.08 um wide and lies midway between two rails, where it keeps its spacing to the stack
+pads a half row away. The straps only tie the M9 straps together, and the current reaches the rows through
+the stacks.
+
+VDD and VSS straps alternate every 1.76 um on M9. Any 8.36 um wide macro, the narrowest, then lies under at
+least two straps of each net:
+
+.. math::
+
+   2 \times 3.52 + 0.96 = 8.00\ \mathrm{um} \le 8.36\ \mathrm{um}
+
+The static drop limit is 3% per rail at SS with 4 mW per fakeram_256x128 and fakeram7_64x256 and 2 mW per
+fakeram7_256x32. Sign-off measures it on the routed database.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge, and one tree reaches the flops and the SRAM clock pins.
+The tree's wires are priced on M5, with BUFx12 at the root. ``hclk`` reaches the register slave through the
+test clock mux, so in scan mode every flop shifts on ``core_clk``. Clock gates with their test enable on
+``scan_en`` gate the region pipeline and the pair stage.
+
+Scan
+----
+
+After the floorplan every flop but those of the two reset synchronizers is rebuilt as its scan twin (DFFHQNx
+to SDFHx of the same drive and flavor), with SE on ``scan_en``. After the first global placement the flops are
+sorted by x into 16 strips of equal count to one flop. Each chain runs down the west half of its strip and up
+its east half, from ``scan_in[i]`` to a buffer that replaces the tie cell of ``scan_out[i]``. A chain never
+ends on the first flop of a synchronizer. SDFH has only QN, so the data inverts at every flop. Each chain's
+length and order are written to ``build/gpm/place/scan_chains.txt``.
+
+Checking the floorplan
+----------------------
+
+``make check`` runs ``scripts/check_floorplan.py`` on the placed DEF and the settings. It prints every figure
+and fails on any miss:
+
+=====================  =================================================================
+Figure                 Target
+=====================  =================================================================
+``outline_ratio``      die width over height 1.5 within 0.05
+``utilization``        0.45 to 0.56 once placed, 0.53 at the routed database
+``keepout_*``          no cell, row, pin or M1 to M7 supply shape in the corner, and
+                       placement and M1 to M7 blockages over it
+``pins_by_side``       every port on its edge and stretch
+``supply_pins``        VDD and VSS pins on M9 only
+``macros_legal``       ten macros inside the core, on both grids, apart
+``bank_columns``       src, src, pred, pred from west to east, pins facing in pairs
+``bank_stacks``        each 256x32 under its 256x128 with the same pin edge
+``result_banks``       on the east edge from the south, pins west
+``macro_m9_straps``    two or more M9 straps of each net over every macro
+``scan_chains``        16 chains from ``scan_in`` to ``scan_out``
+``chain_lengths``      balanced to one flop
+``flops_on_chains``    every flop but the reset synchronizers', once
+``chain_ends``         no chain ends on a synchronizer's first stage
+``signal_layers``      signals and clocks on M7 at most
+=====================  =================================================================
+
+``make check-fail`` spoils a copy of the DEF (a cell, a row and an M2 wire in the keep-out, a turned bank, a
+stream pin on the south edge and a cut chain) and passes only if the check refuses exactly those figures.

@@ -1,0 +1,177 @@
+# Floorplan of gpm
+
+source flow/setup.tcl
+source $::env(OUTLINE)
+
+# Size the die around the core
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Snap a location to the sites and rows of the core
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+set site_width 0.054
+set row_height 0.27
+
+# Find the macros by master
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort $found]
+}
+proc parent_of {name} {
+  return [join [lrange [split $name .] 0 end-1] .]
+}
+proc size_of {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+set large_banks [macros_of fakeram_256x128]
+set small_banks [macros_of fakeram7_256x32]
+set result_banks [macros_of fakeram7_64x256]
+if {[llength $large_banks] != 4 || [llength $small_banks] != 4 || [llength $result_banks] != 2} {
+  error "expected 4 + 4 sample bank macros and 2 result bank macros"
+}
+
+# Order the sample bank columns west to east: src0, src1, pred0, pred1
+set columns {}
+foreach kind {src pred} {
+  foreach large $large_banks {
+    if {[string match "*${kind}*" [parent_of $large]]} {
+      lappend columns $large
+    }
+  }
+}
+if {[llength $columns] != 4} {
+  error "sample bank macros are not named by src and pred"
+}
+
+# Place the columns, each large bank above its small bank, pins facing the bank channel
+lassign [size_of [lindex $large_banks 0]] large_width large_height
+lassign [size_of [lindex $small_banks 0]] small_width small_height
+set x [expr {$core_left + $west_margin}]
+set large_y [snap [expr {$core_top - $macro_halo - $large_height}] $core_bottom $row_height]
+set small_y [snap [expr {$large_y - $column_split - $small_height}] $core_bottom $row_height]
+foreach large $columns orient {MY R0 MY R0} step [list $column_channel $column_gap $column_channel 0] {
+  set x [snap $x $core_left $site_width]
+  set small ""
+  foreach candidate $small_banks {
+    if {[parent_of $candidate] eq [parent_of $large]} {
+      set small $candidate
+    }
+  }
+  if {$small eq ""} {
+    error "no fakeram7_256x32 beside $large"
+  }
+  place_macro -macro_name $large -location [list $x $large_y] -orientation $orient -exact
+
+  # Align the small bank to the pin side of its column
+  if {$orient eq "MY"} {
+    set small_x [snap [expr {$x + $large_width - $small_width}] $core_left $site_width]
+  } else {
+    set small_x $x
+  }
+  place_macro -macro_name $small -location [list $small_x $small_y] -orientation $orient -exact
+  set x [expr {$x + $large_width + $step}]
+}
+
+# Stack the result banks from the south along the east edge, pins facing west
+lassign [size_of [lindex $result_banks 0]] result_width result_height
+set result_x [snap [expr {$core_right - $result_width}] $core_left $site_width]
+if {$result_x + $result_width > $core_right} {
+  set result_x [expr {$result_x - $site_width}]
+}
+set result_y $core_bottom
+foreach bank $result_banks {
+  place_macro -macro_name $bank -location [list $result_x $result_y] -orientation R0 -exact
+  set result_y [snap [expr {$result_y + $result_height + $result_gap}] $core_bottom $row_height]
+}
+
+# Hold the macros where they are
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Keep the north-east corner free for the sensor
+set keepout_left [expr {$die_width - $keepout_size}]
+set keepout_bottom [expr {$die_height - $keepout_size}]
+create_blockage -region [list $keepout_left $keepout_bottom $die_width $die_height]
+foreach layer $blocked_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($keepout_left * $dbu)}] [expr {round($keepout_bottom * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+}
+
+# Shorten the rows that reach into the keep-out
+set keepout_left_dbu [expr {round(($keepout_left - $row_halo) * $dbu)}]
+set keepout_bottom_dbu [expr {round($keepout_bottom * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_bottom_dbu || [$box xMax] <= $keepout_left_dbu} {
+    continue
+  }
+  set row_site [$row getSite]
+  set origin [$row getOrigin]
+  set sites [expr {([lindex $origin 0] < $keepout_left_dbu) ? \
+    ($keepout_left_dbu - [lindex $origin 0]) / [$row_site getWidth] : 0}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $row_site [lindex $origin 0] [lindex $origin 1] \
+      $orient HORIZONTAL $sites $spacing
+  }
+}
+
+# Cut rows at the macros and place the taps
+cut_rows -endcap_master $tap_cell -halo_width_x $row_halo -halo_width_y $row_halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $row_halo -halo_width_y $row_halo
+
+# Place the pins by side
+set middle_x [expr {$die_width / 2}]
+set middle_y [expr {$die_height / 2}]
+set_io_pin_constraint -region left:$middle_y-$die_height \
+  -pin_names [get_ports {src_valid src_ready src_data*}]
+set_io_pin_constraint -region left:0-$middle_y \
+  -pin_names [get_ports {pred_valid pred_ready pred_data*}]
+set_io_pin_constraint -region bottom:[expr {$middle_x + 10}]-$die_width \
+  -pin_names [get_ports {res_*}]
+set_io_pin_constraint -region bottom:0-[expr {$middle_x - 10}] \
+  -pin_names [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*
+                         hrdata* hreadyout hresp hclk hresetn}]
+set_io_pin_constraint -region bottom:[expr {$middle_x - 10}]-[expr {$middle_x + 10}] \
+  -pin_names [get_ports {core_clk core_rst_n}]
+set_io_pin_constraint -region top:0-[expr {$keepout_left - $pin_corner_avoidance}] \
+  -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
+  -corner_avoidance $pin_corner_avoidance
+
+# Build the power grid
+source flow/pdn.tcl
+
+# Swap the flops for scan flops
+source flow/scan.tcl
+swap_scan_flops
+
+# Save the stage
+write_db $results/gpm.odb
+write_def $results/gpm.def

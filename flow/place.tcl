@@ -1,0 +1,35 @@
+# Placement of gpm
+
+source flow/setup.tcl
+source flow/scan.tcl
+
+# Place, then stitch the chains by location
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+stitch_scan_chains $results/scan_chains.txt
+
+# Repair and legalize
+# scan_en is held by case analysis in the functional mode, so its buffer tree needs -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# Check the supplies
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $results/grid_$net.rpt
+}
+
+# Time at the slow corner
+estimate_parasitics -placement
+source flow/report.tcl
+
+# Save the stage
+write_db $results/gpm.odb
+write_def $results/gpm.def
+write_verilog $results/gpm.v
+
+# Fail after saving, so that the database can be looked at
+if {$unconstrained} {
+  error "unconstrained endpoints, listed in $results/unconstrained.rpt"
+}

@@ -1,0 +1,86 @@
+# Layout settings of gpm
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+set vt_flavors {R L SL}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# Synthesis
+set synth_threads 4
+set synth_corner SS
+set dont_use {DFFHQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Outline
+set target_utilization 0.53
+set aspect_ratio 1.5
+set scan_allowance 0.12
+set repair_allowance 0.10
+set hold_cell_area 450
+set tap_allowance 0.01
+set core_margin 2.16
+set keepout_size 30.0
+
+# Macros
+set macro_halo 2.16
+set west_margin 10.8
+set column_channel 12.96
+set column_gap 21.6
+set column_split 2.16
+set result_gap 4.32
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_corner_avoidance 2.0
+
+# Rows and taps
+set tap_distance 25
+set row_halo 1.08
+
+# Power grid
+set rail_width 0.018
+set m9_width 0.96
+set m9_pitch 3.52
+set m9_offset 1.0
+set m8_width 0.08
+set m8_pitch 10.8
+set m8_first_row 10
+set stack_cut_pitch 0.114
+set stack_max_columns 2
+set supply_pin_layer M9
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set blocked_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Scan
+set scan_chains 16
+set scan_flop_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_excluded {u_core_reset_sync.* u_host_reset_sync.*}
+set sync_first_stages {*.sync_meta*}
+
+# Placement
+set place_threads 8
+set place_density 0.62
+set place_seed 1
+set max_displacement 40
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set hold_margin 0.0
+
+# Reports
+set path_groups {
+  difference {*u_front_end.held*}
+  prefix {*u_front_end.g_set* *u_split.pick_q* *u_split.select_q* *u_split.first_q*}
+  accumulator {*u_split.sum* *u_array.total_sum*}
+  pair {*u_result_path.u_pair.*}
+}
+set check_utilization {0.45 0.56}
