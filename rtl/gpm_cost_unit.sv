@@ -6,21 +6,24 @@ module gpm_cost_unit (
   input  logic [21:0] part1_first,
   input  logic [21:0] part0_second,
   input  logic [21:0] part1_second,
-  input  logic        swap_part0,
-  input  logic        swap_part1,
+  input  logic [1:0]  take_forward,
+  input  logic [1:0]  take_reverse,
   output logic [21:0] cost
 );
 
-  logic [21:0] part0;
-  logic [21:0] part1;
+  logic [21:0] forward;
+  logic [21:0] reverse;
 
-  // Pick partition 0 of one candidate and partition 1 of the other
-  assign part0 = swap_part0 ? part0_second : part0_first;
-  assign part1 = swap_part1 ? part1_first : part1_second;
+  // Cost both orders of the pair and pick one by the half, a select copy per half word
+  // Adding before the select keeps the half flops and their buffers off the
+  // adder inputs. There is no carry out because the two partitions cover the
+  // CU once.
+  assign forward = part0_first + part1_second;
+  assign reverse = part0_second + part1_first;
 
-  // Add without a carry out because the two partitions cover the CU once
   always_ff @(posedge clk) begin
-    cost <= part0 + part1;
+    cost[10:0] <= ({11{take_forward[0]}} & forward[10:0]) | ({11{take_reverse[0]}} & reverse[10:0]);
+    cost[21:11] <= ({11{take_forward[1]}} & forward[21:11]) | ({11{take_reverse[1]}} & reverse[21:11]);
   end
 
 endmodule

@@ -31,8 +31,7 @@ module gpm_front_end
   output logic [POSITION_SETS-1:0][1:0]                         position_log_h,
   output logic [POSITION_SETS-1:0][5:0]                         position_row,
   output logic [POSITION_SETS-1:0][COLUMN_BITS-1:0]             position_column,
-  output logic [SPLIT_GROUPS-1:0][LANES-1:0][PREFIX_BITS-1:0]   prefix,
-  output logic [SPLIT_GROUPS-1:0][1:0][PREFIX_BITS-1:0]         total
+  output logic [RUN_SETS-1:0][LANES-1:0][PREFIX_BITS-1:0]       run_sums
 );
 
   localparam int SHIFTED_LANES = 16 - LANES;
@@ -46,8 +45,8 @@ module gpm_front_end
   logic [2:0]               read_cand;
   logic [2:0]               read_n;
   logic                     read_cu_last;
-  logic [15:0]              src_select;
-  logic [15:0]              pred_select;
+  logic [31:0]              src_select;
+  logic [31:0]              pred_select;
   logic [SHIFTED_LANES-1:0] load_lane;
 
   logic [15:0][9:0]         difference;
@@ -65,6 +64,7 @@ module gpm_front_end
   logic [COLUMN_BITS-1:0]   next_column;
 
   logic [LANES-1:0][PREFIX_BITS-1:0] partial;
+  logic [LANES-1:0][PREFIX_BITS-1:0] partial_suffix;
 
   // Capture the read request at edge 0
   always_ff @(posedge clk) begin
@@ -74,8 +74,12 @@ module gpm_front_end
       read_valid <= rd_valid;
   end
 
+  // Copy the bank selects once per five bits, without an enable because the
+  // difference is used only in the cycle after a read
   always_ff @(posedge clk) begin
     load_lane <= {SHIFTED_LANES{rd_valid}};
+    src_select <= {32{rd_src_bank}};
+    pred_select <= {32{rd_pred_bank}};
     if (rd_valid) begin
       read_word <= rd_word;
       read_first <= rd_first;
@@ -85,8 +89,6 @@ module gpm_front_end
       read_cand <= rd_cand;
       read_n <= rd_n;
       read_cu_last <= rd_cu_last;
-      src_select <= {16{rd_src_bank}};
-      pred_select <= {16{rd_pred_bank}};
     end
   end
 
@@ -95,8 +97,10 @@ module gpm_front_end
     logic [9:0] source;
     logic [9:0] predicted;
 
-    assign source = src_select[lane] ? src1_rdata[10*lane +: 10] : src0_rdata[10*lane +: 10];
-    assign predicted = pred_select[lane] ? pred1_rdata[10*lane +: 10] : pred0_rdata[10*lane +: 10];
+    assign source[4:0] = src_select[2*lane] ? src1_rdata[10*lane +: 5] : src0_rdata[10*lane +: 5];
+    assign source[9:5] = src_select[2*lane+1] ? src1_rdata[10*lane+5 +: 5] : src0_rdata[10*lane+5 +: 5];
+    assign predicted[4:0] = pred_select[2*lane] ? pred1_rdata[10*lane +: 5] : pred0_rdata[10*lane +: 5];
+    assign predicted[9:5] = pred_select[2*lane+1] ? pred1_rdata[10*lane+5 +: 5] : pred0_rdata[10*lane+5 +: 5];
     assign difference[lane] = (source >= predicted) ? source - predicted : predicted - source;
   end
 
@@ -153,20 +157,27 @@ module gpm_front_end
 
   assign chunk_last = chunk_word_last && chunk_final;
 
-  // Sum the chunk lanes, each prefix as one multi-operand add
+  // Sum the chunk lanes, each prefix and suffix as one multi-operand add
+  // Suffix k is the run from lane k to the right edge, so suffix 0 is the
+  // chunk total. Forming it here keeps the subtraction of a right run out of
+  // the accumulate, which is the longer of the two stages.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_prefix
     always_comb begin
       partial[lane] = '0;
       for (int term = 0; term <= lane; term++)
         partial[lane] = partial[lane] + PREFIX_BITS'(held[term]);
     end
+
+    always_comb begin
+      partial_suffix[lane] = '0;
+      for (int term = lane; term < LANES; term++)
+        partial_suffix[lane] = partial_suffix[lane] + PREFIX_BITS'(held[term]);
+    end
   end
 
-  // Register the prefix sums at edge 2, one clone set per split group
-  for (genvar group = 0; group < SPLIT_GROUPS; group++) begin : g_set
-    logic                                 prefix_clk;
-    logic [LANES-1:0][PREFIX_BITS-1:0]    prefix_q;
-    logic [1:0][PREFIX_BITS-1:0]          total_q;
+  // Register the sums at edge 2 in clone sets, each of one run side
+  for (genvar set = 0; set < RUN_SETS; set++) begin : g_set
+    logic prefix_clk;
 
     gpm_clock_gate u_prefix_gate (
       .clk(clk),
@@ -175,13 +186,23 @@ module gpm_front_end
       .gated_clk(prefix_clk)
     );
 
-    always_ff @(posedge prefix_clk) begin
-      prefix_q <= partial;
-      total_q <= {2{partial[LANES-1]}};
-    end
+    if (run_set_right(set)) begin : g_right
+      logic [LANES-1:0][PREFIX_BITS-1:0] suffix_q;
 
-    assign prefix[group] = prefix_q;
-    assign total[group] = total_q;
+      always_ff @(posedge prefix_clk) begin
+        suffix_q <= partial_suffix;
+      end
+
+      assign run_sums[set] = suffix_q;
+    end else begin : g_left
+      logic [LANES-1:0][PREFIX_BITS-1:0] prefix_q;
+
+      always_ff @(posedge prefix_clk) begin
+        prefix_q <= partial;
+      end
+
+      assign run_sums[set] = prefix_q;
+    end
   end
 
 endmodule

@@ -10,21 +10,50 @@ module gpm_min_tree (
   logic [3:0][32:0] level1_keys;
 
   // Compare whole keys so that ties go to the lower split, then the lower pair
-  function automatic logic [32:0] lower(input logic [32:0] left, input logic [32:0] right);
-    return right < left ? right : left;
+  // All six comparisons of four keys run side by side and the winner is
+  // selected one-hot, which is one comparator deep instead of two. Equal
+  // keys give the same value whichever of them wins.
+  function automatic logic [32:0] lowest(input logic [3:0][32:0] four);
+    logic [3:0][3:0] below;
+    logic [3:0]      wins;
+    logic [32:0]     result;
+
+    below = '0;
+    for (int left = 0; left < 4; left++) begin
+      for (int right = left + 1; right < 4; right++) begin
+        below[left][right] = four[right] < four[left];
+      end
+    end
+
+    // Take the first key that no other key is below
+    for (int key = 0; key < 4; key++) begin
+      wins[key] = 1'b1;
+      for (int other = 0; other < key; other++) begin
+        wins[key] = wins[key] && below[other][key];
+      end
+      for (int other = key + 1; other < 4; other++) begin
+        wins[key] = wins[key] && !below[key][other];
+      end
+    end
+
+    result = '0;
+    for (int key = 0; key < 4; key++) begin
+      result = result | ({33{wins[key]}} & four[key]);
+    end
+    return result;
   endfunction
 
   // Reduce four groups of units
   always_ff @(posedge level1_clk) begin
-    level1_keys[0] <= lower(lower(keys[0], keys[1]), lower(keys[2], keys[3]));
-    level1_keys[1] <= lower(lower(keys[4], keys[5]), lower(keys[6], keys[7]));
-    level1_keys[2] <= lower(lower(keys[8], keys[9]), lower(keys[10], keys[11]));
-    level1_keys[3] <= lower(lower(keys[12], keys[13]), keys[14]);
+    level1_keys[0] <= lowest(keys[3:0]);
+    level1_keys[1] <= lowest(keys[7:4]);
+    level1_keys[2] <= lowest(keys[11:8]);
+    level1_keys[3] <= lowest({33'h1_ffff_ffff, keys[14:12]});
   end
 
   // Reduce the four group minima
   always_ff @(posedge level2_clk) begin
-    minimum <= lower(lower(level1_keys[0], level1_keys[1]), lower(level1_keys[2], level1_keys[3]));
+    minimum <= lowest(level1_keys);
   end
 
 endmodule

@@ -38,6 +38,7 @@ module gpm_pair_stage (
   logic        cu_start;
   logic        fetch_active;
   logic        fetch_bank;
+  logic [1:0]  fetch_bank_copy;
   logic [2:0]  fetch_group;
   logic [2:0]  fetch_cand;
   logic [2:0]  fetch_n;
@@ -66,6 +67,7 @@ module gpm_pair_stage (
   // Split sequencer
   logic        seq_valid;
   logic        seq_buffer;
+  logic        seq_select_buffer;
   logic [2:0]  seq_split;
   logic        seq_half;
   logic        seq_group_end;
@@ -74,13 +76,14 @@ module gpm_pair_stage (
   // Select stage
   logic        select_clk;
   logic        select_valid;
-  logic        select_half;
+  logic [3:0]  select_half;
   logic [5:0]  select_s;
   logic [2:0]  select_n;
   logic        select_load;
   logic        select_end;
   logic [15:0] select_onehot [6];
-  logic        select_total [6];
+  logic [1:0]  select_total [6];
+  logic [21:0] total_select [6];
 
   // Split registers
   logic        split_clk;
@@ -90,8 +93,8 @@ module gpm_pair_stage (
 
   // Unit stage
   logic        unit_valid;
-  logic [UNITS-1:0] unit_swap_part0;
-  logic [UNITS-1:0] unit_swap_part1;
+  logic [UNITS-1:0][1:0] unit_forward;
+  logic [UNITS-1:0][1:0] unit_reverse;
   logic        unit_half;
   logic [5:0]  unit_s;
   logic [2:0]  unit_n;
@@ -103,7 +106,7 @@ module gpm_pair_stage (
   logic [21:0] unit_cost [UNITS];
   logic        cost_valid;
   logic [3:0]  cost_half;
-  logic [3:0][2:0] cost_n;
+  logic [UNITS-1:0][1:0] cost_present;
   logic [5:0]  cost_s;
   logic        cost_load;
   logic        cost_end;
@@ -137,6 +140,7 @@ module gpm_pair_stage (
       next_cu_parity <= 1'b0;
       fetch_active <= 1'b0;
       fetch_bank <= 1'b0;
+      fetch_bank_copy <= 2'b00;
       fetch_group <= 3'd0;
       fetch_cand <= 3'd0;
       fetch_n <= 3'd2;
@@ -151,6 +155,7 @@ module gpm_pair_stage (
       end
       fetch_active <= 1'b1;
       fetch_bank <= next_bank;
+      fetch_bank_copy <= {2{next_bank}};
       fetch_group <= next_group;
       fetch_cand <= 3'd0;
       fetch_n <= next_n;
@@ -206,8 +211,10 @@ module gpm_pair_stage (
   // Copy the bank select three times per field
   // Each bit of the select mux loads the select and its inverse, so one copy
   // serves at most eight bits to stay within 32 loads through the inverter.
+  // Two copies of fetch_bank feed the 27 flops, which would otherwise load
+  // fetch_bank beyond the limit together with the read port.
   always_ff @(posedge clk) begin
-    capture_bank <= {27{fetch_bank}};
+    capture_bank <= {{13{fetch_bank_copy[1]}}, {14{fetch_bank_copy[0]}}};
     capture_cand <= fetch_cand;
     capture_buffer <= fetch_buffer;
     capture_cu_parity <= fetch_cu_parity;
@@ -281,15 +288,19 @@ module gpm_pair_stage (
   end
 
   // Step through eight splits, two halves each, then the other buffer
+  // seq_select_buffer is a copy of seq_buffer for the split decode, which
+  // would otherwise take seq_buffer over 32 loads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_valid <= 1'b0;
       seq_buffer <= 1'b0;
+      seq_select_buffer <= 1'b0;
       seq_split <= 3'd0;
       seq_half <= 1'b0;
     end else if (seq_group_end) begin
       seq_valid <= buffer_ready[!seq_buffer];
       seq_buffer <= !seq_buffer;
+      seq_select_buffer <= !seq_buffer;
       seq_split <= 3'd0;
       seq_half <= 1'b0;
     end else if (seq_valid) begin
@@ -302,7 +313,8 @@ module gpm_pair_stage (
     end
   end
 
-  // Register the split selects, one copy per candidate
+  // Register the split selects, one copy per candidate and two of each total
+  // select, one per half word
   gpm_clock_gate u_select_gate (
     .clk(clk),
     .enable((seq_valid && !seq_half) || !rst_n),
@@ -312,8 +324,8 @@ module gpm_pair_stage (
 
   always_ff @(posedge select_clk) begin
     for (int cand = 0; cand < 6; cand++) begin
-      select_onehot[cand] <= 16'd1 << {seq_buffer, seq_split};
-      select_total[cand] <= buffer_cu_parity[seq_buffer];
+      select_onehot[cand] <= 16'd1 << {seq_select_buffer, seq_split};
+      select_total[cand] <= {2{buffer_cu_parity[seq_buffer]}};
     end
   end
 
@@ -325,8 +337,9 @@ module gpm_pair_stage (
     end
   end
 
+  // Copy the half four times, one per four cost units
   always_ff @(posedge clk) begin
-    select_half <= seq_half;
+    select_half <= {4{seq_half}};
     select_s <= {seq_group, seq_split};
     select_n <= buffer_n[seq_buffer];
     select_load <= seq_valid && seq_group == 3'd0 && seq_split == 3'd0 && !seq_half;
@@ -336,7 +349,7 @@ module gpm_pair_stage (
   // Form both partition sums of every candidate for the split
   gpm_clock_gate u_split_gate (
     .clk(clk),
-    .enable((select_valid && !select_half) || !rst_n),
+    .enable((select_valid && !select_half[0]) || !rst_n),
     .test_enable(scan_en),
     .gated_clk(split_clk)
   );
@@ -352,14 +365,22 @@ module gpm_pair_stage (
     end
   end
 
-  always_ff @(posedge split_clk) begin
+  // Pick each total by the select copy of its half word
+  always_comb begin
     for (int cand = 0; cand < 6; cand++) begin
-      split_part0[cand] <= part0_select[cand];
-      split_part1[cand] <= cu_totals[select_total[cand]][cand] - part0_select[cand];
+      total_select[cand][10:0] = cu_totals[select_total[cand][0]][cand][10:0];
+      total_select[cand][21:11] = cu_totals[select_total[cand][1]][cand][21:11];
     end
   end
 
-  // Carry the half to every unit in its own pair of flops
+  always_ff @(posedge split_clk) begin
+    for (int cand = 0; cand < 6; cand++) begin
+      split_part0[cand] <= part0_select[cand];
+      split_part1[cand] <= total_select[cand] - part0_select[cand];
+    end
+  end
+
+  // Follow the splits into the unit stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unit_valid <= 1'b0;
@@ -368,10 +389,15 @@ module gpm_pair_stage (
     end
   end
 
+  // Carry the half to every unit as select flops, one per order and half word
+  // Each flop drives one input of a result bit's AND-OR, so no inverter adds
+  // to its load.
   always_ff @(posedge clk) begin
-    unit_swap_part0 <= {UNITS{select_half}};
-    unit_swap_part1 <= {UNITS{select_half}};
-    unit_half <= select_half;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      unit_forward[unit] <= {2{!select_half[unit/4]}};
+      unit_reverse[unit] <= {2{select_half[unit/4]}};
+    end
+    unit_half <= select_half[0];
     unit_s <= select_s;
     unit_n <= select_n;
     unit_load <= select_valid && select_load;
@@ -393,8 +419,8 @@ module gpm_pair_stage (
       .part1_first(split_part1[UNIT_FIRST[unit]]),
       .part0_second(split_part0[UNIT_SECOND[unit]]),
       .part1_second(split_part1[UNIT_SECOND[unit]]),
-      .swap_part0(unit_swap_part0[unit]),
-      .swap_part1(unit_swap_part1[unit]),
+      .take_forward(unit_forward[unit]),
+      .take_reverse(unit_reverse[unit]),
       .cost(unit_cost[unit])
     );
   end
@@ -407,9 +433,12 @@ module gpm_pair_stage (
     end
   end
 
+  // Register each unit's presence twice, one copy per half key
   always_ff @(posedge clk) begin
     cost_half <= {4{unit_half}};
-    cost_n <= {4{unit_n}};
+    for (int unit = 0; unit < UNITS; unit++) begin
+      cost_present[unit] <= {2{3'(UNIT_SECOND[unit]) < unit_n}};
+    end
     cost_s <= unit_s;
     cost_load <= unit_valid && unit_load;
     cost_end <= unit_valid && unit_end;
@@ -421,12 +450,13 @@ module gpm_pair_stage (
     localparam logic [4:0] PAIR_REVERSE = 5'(5 * UNIT_SECOND[unit] + UNIT_FIRST[unit]);
     localparam int GROUP = unit / 4;
 
-    logic [4:0] pair;
-    logic       present;
+    logic [4:0]  pair;
+    logic [32:0] key;
 
     assign pair = cost_half[GROUP] ? PAIR_REVERSE : PAIR_FORWARD;
-    assign present = 3'(UNIT_SECOND[unit]) < cost_n[GROUP];
-    assign cost_keys[unit] = present ? {unit_cost[unit], cost_s, pair} : '1;
+    assign key = {unit_cost[unit], cost_s, pair};
+    assign cost_keys[unit][32:16] = cost_present[unit][1] ? key[32:16] : '1;
+    assign cost_keys[unit][15:0] = cost_present[unit][0] ? key[15:0] : '1;
   end
 
   // Reduce the fifteen keys in two levels
@@ -485,16 +515,28 @@ module gpm_pair_stage (
   assign push = level2_valid && level2_end;
   assign push_key = merged_minimum;
 
+  // Hold the checks off until a reset has reached this block
+  // A random start state is undefined until then. The start value serves only
+  // the checks, and synthesis drops the flop because nothing loads it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Keep the cost units busy within a CU
-  a_units_busy_in_cu: assert property (@(posedge clk) disable iff (!rst_n)
+  a_units_busy_in_cu: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     unit_valid && !unit_end |=> unit_valid);
 
   // Keep them busy across the boundary when the next CU can start with group 7
-  a_units_busy_across_cu: assert property (@(posedge clk) disable iff (!rst_n)
+  a_units_busy_across_cu: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(seq_valid && seq_group == 3'd7 && seq_split == 3'd0 && !seq_half && fetch_start, 18) |-> unit_valid);
 
   // Only a full bank can be read
-  a_read_full_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_full_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     read_valid |-> bank_full[read_bank]);
 
 endmodule

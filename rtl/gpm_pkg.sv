@@ -15,7 +15,7 @@ package gpm_pkg;
   localparam int SUM_BITS = 22;
   localparam int SPLITS = 64;
   localparam int SPLIT_GROUPS = 4;
-  localparam int POSITION_SETS = 16;
+  localparam int POSITION_SETS = 32;
   localparam int BIAS_BITS = 13;
 
   // Table 36 of ITU-T H.266 (Versatile video coding), clause 8.5.7.2,
@@ -62,6 +62,25 @@ package gpm_pkg;
   // Partition 0 is a run to the right edge of each row
   function automatic bit split_right(input int split);
     return split_step_x(split) > 0;
+  endfunction
+
+  // Run-sum clone set of each split, one set per cluster of at most eight
+  // split units of one group and one run side, as the units lay at placement
+  localparam int RUN_SETS = 10;
+  localparam int SPLIT_RUN_SET [SPLITS] = '{
+     0,  0,  0,  0,  1,  1,  1,  1,  0,  0,  0,  0,  1,  1,  1,  1,
+     4,  4,  2,  2,  3,  3,  3,  3,  3,  2,  2,  2,  4,  4,  4,  4,
+     5,  5,  5,  5,  6,  6,  6,  6,  5,  5,  5,  5,  6,  6,  6,  6,
+     8,  8,  7,  7,  7,  7,  7,  9,  8,  8,  8,  8,  9,  9,  9,  9
+  };
+
+  // The set of a run to the right edge holds suffix sums, its lane 0 the chunk total
+  function automatic bit run_set_right(input int set);
+    for (int split = 0; split < SPLITS; split++) begin
+      if (SPLIT_RUN_SET[split] == set)
+        return split_right(split);
+    end
+    return 1'b0;
   endfunction
 
   // Row threshold shift, log2 of twice the x step

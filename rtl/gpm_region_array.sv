@@ -16,8 +16,7 @@ module gpm_region_array
   input  logic [POSITION_SETS-1:0][1:0]                         position_log_h,
   input  logic [POSITION_SETS-1:0][5:0]                         position_row,
   input  logic [POSITION_SETS-1:0][COLUMN_BITS-1:0]             position_column,
-  input  logic [SPLIT_GROUPS-1:0][LANES-1:0][PREFIX_BITS-1:0]   prefix,
-  input  logic [SPLIT_GROUPS-1:0][1:0][PREFIX_BITS-1:0]         total,
+  input  logic [RUN_SETS-1:0][LANES-1:0][PREFIX_BITS-1:0]       run_sums,
   output logic                                                  acc_done,
   output logic [(SPLITS+1)*SUM_BITS-1:0]                        acc_sum,
   output logic [2:0]                                            acc_cand,
@@ -86,20 +85,21 @@ module gpm_region_array
         .row(position_row[SET]),
         .column(position_column[SET]),
         .first_chunk(chunk_first[group]),
-        .prefix(prefix[group]),
-        .total(total[group][unit / (GROUP_UNITS / 2)]),
+        .run_sums(run_sums[SPLIT_RUN_SET[SPLIT]]),
         .sum(acc_sum[SUM_BITS*SPLIT +: SUM_BITS])
       );
     end
 
     // Total accumulator, clocked with the first group
+    // It takes the chunk total from lane 0 of split 0's set, which is a set of
+    // suffix sums because split 0 takes a right run.
     if (group == 0) begin : g_total
       always_ff @(posedge stage_clk) begin
         total_first_q <= chunk_first[0];
       end
 
       always_ff @(posedge sum_clk) begin
-        total_sum <= (total_first_q ? '0 : total_sum) + SUM_BITS'(total[0][0]);
+        total_sum <= (total_first_q ? '0 : total_sum) + SUM_BITS'(run_sums[SPLIT_RUN_SET[0]][0]);
       end
     end
   end

@@ -168,11 +168,23 @@ module gpm_region_ctrl
     end
   end
 
+  // Hold the checks off until a reset has reached this block
+  // A random start state is undefined until then. The start value serves only
+  // the checks, and synthesis drops the flop because nothing loads it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check the registered bank flags against the live ones
-  a_issue_full: assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_full: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     issue |-> src_full[cu_bank] && pred_full[cand_bank]);
 
-  a_issue_pace: assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_pace: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     issue |=> !issue);
 
   assign rd_addr = rd_word;

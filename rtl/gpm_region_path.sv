@@ -38,8 +38,7 @@ module gpm_region_path
   logic [POSITION_SETS-1:0][1:0]                       position_log_h;
   logic [POSITION_SETS-1:0][5:0]                       position_row;
   logic [POSITION_SETS-1:0][COLUMN_BITS-1:0]           position_column;
-  logic [SPLIT_GROUPS-1:0][LANES-1:0][PREFIX_BITS-1:0] prefix;
-  logic [SPLIT_GROUPS-1:0][1:0][PREFIX_BITS-1:0]       total;
+  logic [RUN_SETS-1:0][LANES-1:0][PREFIX_BITS-1:0]     run_sums;
 
   gpm_front_end u_front_end (
     .clk(clk),
@@ -70,8 +69,7 @@ module gpm_region_path
     .position_log_h(position_log_h),
     .position_row(position_row),
     .position_column(position_column),
-    .prefix(prefix),
-    .total(total)
+    .run_sums(run_sums)
   );
 
   gpm_region_array u_array (
@@ -88,8 +86,7 @@ module gpm_region_path
     .position_log_h(position_log_h),
     .position_row(position_row),
     .position_column(position_column),
-    .prefix(prefix),
-    .total(total),
+    .run_sums(run_sums),
     .acc_done(acc_done),
     .acc_sum(acc_sum),
     .acc_cand(acc_cand),

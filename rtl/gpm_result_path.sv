@@ -169,11 +169,23 @@ module gpm_result_path (
 
   assign busy = bank_state[0] != BANK_FREE || bank_state[1] != BANK_FREE || pair_active;
 
+  // Hold the checks off until a reset has reached this block
+  // A random start state is undefined until then. The start value serves only
+  // the checks, and synthesis drops the flop because nothing loads it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Claims follow rbank_ready, and candidates land only in a claimed bank
-  a_claim_free_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  a_claim_free_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rbank_claim |-> rbank_ready && bank_state[claim_bank] == BANK_FREE);
 
-  a_write_claimed_bank: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_claimed_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     write_valid |-> bank_state[write_bank] == BANK_CLAIMED);
 
 endmodule

@@ -62,8 +62,20 @@ module gpm_result_queue (
   assign res_split = head_key[10:5];
   assign res_pair = head_key[4:0];
 
+  // Hold the checks off until a reset has reached this block
+  // A random start state is undefined until then. The start value serves only
+  // the checks, and synthesis drops the flop because nothing loads it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // The pair stage reserves a place before it starts a CU
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     push |-> !tail_valid || pop);
 
 endmodule

@@ -89,8 +89,20 @@ module gpm_result_writer (
   assign write_cu_done = drain_end && held_cu_last;
   assign write_cu_n = held_n;
 
+  // Hold the checks off until a reset has reached this block
+  // A random start state is undefined until then. The start value serves only
+  // the checks, and synthesis drops the flop because nothing loads it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // A candidate must not finish before the previous one has drained
-  a_no_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overrun: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     acc_done |-> !drain_active || drain_end);
 
 endmodule
