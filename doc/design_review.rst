@@ -142,7 +142,9 @@ the testbench run (``+test=NAME``) or the flow check that covers the row.
      - low
      - Each split unit loads the chunk total twice, so one total register
        per quadrant of 16 split units drives 33 loads or more.
-     - Two total registers serve each set of 16 split units.
+     - The front end forms suffix sums beside the prefix sums, so no split
+       unit reads the chunk total, and the run sums are cloned in ten sets
+       by placement cluster (runs/clones.rst).
      - scripts/check_fanout.py on the placed netlist, and sign-off's fanout
        check.
    * - DR-13

@@ -136,6 +136,9 @@ sample is then in partition 0 when
 
 Because \|gx\| is 2, 4 or 8, the division is a shift. The row's contribution
 to P0 is prefix[ky] for a left run and rowtotal - prefix[ky] for a right run.
+In the array each chunk of L lanes adds its own share: prefix[k] of the chunk
+for a left run, and the chunk's suffix sum from lane k for a right run, where
+k is ky against the chunk's first column, clipped to 0..L.
 
 Arithmetic
 ~~~~~~~~~~
@@ -185,7 +188,7 @@ reset synchronizers and the test clock mux behind wrapper modules.
        their last read
    * - Front end
      - Bank select and absolute difference of 16 samples, lane select, the
-       prefix sums over L lanes and their clone registers
+       prefix and suffix sums over L lanes and their clone registers
    * - Mask generator
      - Per split and row the column ky and the side, per chunk the select
        index
@@ -213,10 +216,10 @@ address (edge 0).
 Edge Registers                                      Logic ahead of them
 ==== ============================================== ==========================================
 1    Difference registers, 16 x 10 bits of d        SRAM access, bank select, absolute difference
-2    Prefix registers and chunk total, with clones, Lane select, prefix sum over L lanes,
-     and the select index and side per split        column against chunk position
-3    65 accumulators of 22 bits                     Select of prefix[k] or total - prefix[k],
-                                                    add
+2    Prefix and suffix registers in ten clone sets, Lane select, prefix and suffix sums over
+     chunk total, and the one-hot select per split  L lanes, column against chunk position
+3    65 accumulators of 22 bits                     Distance to the split unit, one-hot select
+                                                    of a run sum, carry-select add
 ==== ============================================== ==========================================
 
 A word is 16/L chunks of L lanes on successive cycles, so its last sample
