@@ -23,3 +23,9 @@ EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top gpm $(addprefix --lib ,$(EQUIV_LIBS)) 
 # Job file of the equivalence check, filled in by sed
 EQUIV_JOB = tools/eqcheck_job.yml
 EQUIV = $(EQUIV_TOOL) --config
+
+# Simulator
+# Commands of the own simulation scripts, which fill in {top}, {files} and {args}
+SIM_THREADS ?= 4
+SIM_RTL = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed 1 --top {top} -f {files} {args}
+SIM_NETLIST = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed 1 -nospecify --top {top} -f {files} {args}
