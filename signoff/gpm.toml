@@ -111,3 +111,9 @@ names = [
     "hwdata[29]", "hwdata[30]", "hwdata[31]",
 ]
 reason = "The widest writable field is CU_SIZE [3:0], so write data above bit 3 is ignored."
+
+# Coverage
+[[coverage.exclude]]
+module = "gpm_result_queue"
+text = ["end else if (push && tail_valid) begin"]
+reason = "A push while the tail is full needs a third CU, but the pair stage starts a CU only while fewer than two are reserved between their first read and their result leaving the queue, so a parked tail result and a push never meet."

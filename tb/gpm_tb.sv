@@ -466,6 +466,7 @@ module gpm_tb;
   bit bus_low_before;
   bit cancel_next;
   bit issue_at_reset;
+  bit master_off;
 
   // mux hready between the design and the bench's own slave for hsel = 0
   assign hready = data_to_dut ? hreadyout : other_ready;
@@ -520,7 +521,8 @@ module gpm_tb;
     end
   endtask
 
-  always @(posedge hclk) begin : ahb_master
+  // The master rests while test mode clocks the register slave from core_clk.
+  always @(posedge hclk iff !master_off) begin : ahb_master
     string code;
     int id;
     bit issue;
@@ -735,6 +737,47 @@ module gpm_tb;
   task automatic expect_read(logic [11:0] address, logic [31:0] expected, string what);
     logic [31:0] data;
     bus_read(address, data, OKAY, what);
+    if (data !== expected) begin
+      fail($sformatf("%s: expected %h, saw %h", what, expected, data));
+    end
+  endtask
+
+  // One transfer clocked by core_clk, which runs the register slave in test mode. Inputs change and
+  // outputs are sampled at the falling edge, away from the derived clock's rising edge.
+  task automatic test_mode_transfer(bit write, logic [11:0] address, logic [31:0] data, string expected,
+                                    output logic [31:0] read_data, input string what);
+    string shape;
+    @(negedge core_clk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = 3'd2;
+    @(negedge core_clk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = data;
+    data_to_dut = 1'b1;
+    shape = "";
+    forever begin
+      shape = {shape, response_code(hreadyout, hresp)};
+      read_data = hrdata;
+      if (hreadyout === 1'b1 || shape.len() >= 4) begin
+        break;
+      end
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    data_to_dut = 1'b0;
+    if (shape != expected) begin
+      fail($sformatf("%s: expected response %s, saw %s", what, expected, shape));
+    end
+  endtask
+
+  task automatic test_mode_read(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    test_mode_transfer(1'b0, address, '0, OKAY, data, what);
     if (data !== expected) begin
       fail($sformatf("%s: expected %h, saw %h", what, expected, data));
     end
@@ -1037,6 +1080,7 @@ module gpm_tb;
     bit saw_down;
     longint edge_cycle;
     string outcome [2][9];
+    logic [31:0] data;
 
     load_cases("smoke", first, count);
     bring_up();
@@ -1152,6 +1196,59 @@ module gpm_tb;
       end
       $display("CU_SIZE answers around the %s edge of core_rst_n (hclk cycle:response):%s", edge_name(rising), line);
     end
+
+    // hold a result, then enter test mode with scan_en low
+    $display("core reset and register access in test mode");
+    res_hold = 1'b1;
+    submit_cu(cu_a);
+    for (int k = 0; k < 20000 && res_valid !== 1'b1; k++) begin
+      @(posedge core_clk);
+    end
+    wait_hclk(2);
+    master_off = 1'b1;
+    @(negedge hclk);
+    if (core_clk) begin
+      @(negedge core_clk);
+    end
+    test_mode = 1'b1;
+
+    // access the registers on core_clk alone
+    test_mode_read(ID_ADDR, {BLOCK_CODE, 8'(lanes)}, "ID read in test mode");
+    test_mode_transfer(1'b1, MODE_ADDR, 32'd3, WAIT_OKAY, data, "MODE write in test mode");
+    mode_shadow = 3;
+    test_mode_read(MODE_ADDR, 32'd3, "MODE read in test mode");
+    if (res_valid !== 1'b1) begin
+      fail("test mode: the held result was lost before the core reset");
+    end
+
+    // The reset pin bypasses both synchronizers in test mode, so res_valid must fall at once.
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    #0.1ns;
+    if (res_valid !== 1'b0) begin
+      fail("test mode: res_valid stayed high with core_rst_n low");
+    end
+    wait_core(3);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core(12);
+    if (res_valid !== 1'b0) begin
+      fail("test mode: a result outlived the core reset");
+    end
+    test_mode_read(STATUS_ADDR, 32'h3, "STATUS read in test mode after the core reset");
+
+    // leave test mode with both clocks low and run two more CUs
+    @(negedge hclk);
+    if (core_clk) begin
+      @(negedge core_clk);
+    end
+    test_mode = 1'b0;
+    master_off = 1'b0;
+    res_hold = 1'b0;
+    wait_status(32'h3, 20, "desc_free and core_up after test mode");
+    submit_cu(cu_b);
+    submit_cu(cu_c);
+    expect_idle("CUs after test mode");
   endtask
 
   // hresetn alone: mid-traffic, right after CU_SIZE OKAY, and the first cycle after release
@@ -1315,6 +1412,8 @@ module gpm_tb;
     longint deadline;
     bit released;
     int other_n;
+    int writes [$];
+    int accepted;
 
     load_cases("smoke", first, count);
     bring_up();
@@ -1450,6 +1549,33 @@ module gpm_tb;
     bus_write(CU_SIZE_ADDR, size_code(cu_q), WAIT_ERROR, "CU_SIZE write with desc_free 0");
     streams_on = 1'b1;
     expect_idle("queue full");
+
+    // Write CU_SIZE back to back with the streams stopped, each write followed by 0 to 5 IDLE
+    // transfers. One of the spacings lets a new descriptor be held in the first cycle after the
+    // previous acknowledge was seen, while that acknowledge is still high.
+    for (int gap = 0; gap <= 5; gap++) begin
+      streams_on = 1'b0;
+      writes.delete();
+      for (int k = 0; k < 32; k++) begin
+        writes.push_back(push_transfer(WRITE, 1'b1, CU_SIZE_ADDR, 3'd2, size_code(cu_p), cu_p));
+        repeat (gap) begin
+          id = push_transfer(IDLE, 1'b1, CU_SIZE_ADDR, 3'd2, '0, -1);
+        end
+      end
+      wait_transfer(transfer_next - 1);
+      accepted = 0;
+      foreach (writes[k]) begin
+        accepted += !transfer_error[writes[k] % RING];
+      end
+      $display("CU_SIZE writes %0d cycles apart: %0d of 32 answered OKAY, the queue took %0d before",
+               3 + gap, accepted, taken);
+      if (accepted != taken + 1) begin
+        fail($sformatf("back-to-back CU_SIZE writes: expected %0d OKAY, saw %0d", taken + 1, accepted));
+      end
+      expect_read(STATUS_ADDR, 32'h6, "STATUS after back-to-back CU_SIZE writes");
+      streams_on = 1'b1;
+      expect_idle("back-to-back CU_SIZE writes");
+    end
 
     // write MODE and CU_SIZE back to back, so the CU takes the new N
     submitted_n = cu_n[cu_q];
@@ -1673,6 +1799,7 @@ module gpm_tb;
     bus_low_before = 1'b0;
     cancel_next = 1'b0;
     issue_at_reset = 1'b0;
+    master_off = 1'b0;
     core_fall_hcycle = 0;
     core_rise_hcycle = -1;
     idle_hcycle = 0;

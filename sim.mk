@@ -1,0 +1,26 @@
+# Simulation checks of gpm
+
+SIM_OUT ?= build/sim
+SIM_JOBS ?= 4
+NETLIST ?= $(RUN)/place/gpm.v
+SCAN_CHAINS ?= $(dir $(NETLIST))scan_chains.txt
+
+.PHONY: shift-sim reset-sim coverage mutants gatesim
+
+# Shift a pattern through every scan chain of a placed or routed netlist
+shift-sim:
+	$(PYTHON) scripts/shift_sim.py $(NETLIST) --chains $(SCAN_CHAINS) --out $(SIM_OUT)/shift \
+	  --command '$(SIM_NETLIST)'
+
+# Reset the RTL and a netlist from an unknown state
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py --rtl $(RTL_FILES) --out $(SIM_OUT)/reset-rtl --command '$(SIM_RTL)'
+	$(PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --out $(SIM_OUT)/reset-netlist --command '$(SIM_NETLIST)'
+
+# Coverage and mutants of the testbench on the RTL
+coverage mutants:
+	signoff run $(SIGNOFF_CONFIG) --only $@ -j $(SIM_JOBS) --out build/signoff-$@
+
+# Every bench run on the synthesized and the final netlist
+gatesim: $(RUN)/synth/gpm.v
+	signoff run $(SIGNOFF_CONFIG) --only gatesim -j $(SIM_JOBS) --out build/signoff-gatesim
