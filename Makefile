@@ -13,6 +13,8 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 RTL_FILES ?= rtl/files.f
 RTL_SOURCES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_FILES))
 SDC_FUNC ?= constraints/func/gpm.sdc
+SDC_SCAN ?= constraints/scan/gpm.sdc
+SDC_FILES = $(wildcard constraints/func/*.sdc constraints/scan/*.sdc)
 SIGNOFF_CONFIG ?= signoff/gpm.toml
 
 include tools/tools.mk
@@ -20,7 +22,8 @@ include tools/tools.mk
 STAGE_KEY = $(PYTHON) scripts/stage_key.py
 LAYOUT_SCRIPTS := flow/settings.tcl flow/setup.tcl
 
-.PHONY: all synth floorplan place clock route eco picture equiv early check check-fail bench ci clean FORCE
+.PHONY: all synth floorplan place clock route eco final views gds lef liberty spef netlist sdc picture equiv early \
+  check check-fail check-fail-routed bench ci signoff signoff-slack clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -68,34 +71,122 @@ $(RUN)/place/gpm.odb: $(RUN)/place/key
 	@grep -E '^(scan|timing):' $(RUN)/place/place.log
 	@! grep -E '$(LAYOUT_UNMATCHED)' $(RUN)/place/place.log || (echo "place: a constraint matches nothing"; exit 1)
 
-# Build the clock tree and repair setup and hold
+# Both modes at both corners time every stage from the clock tree on
+SCENES = FUNC_SDC=$(SDC_FUNC) SCAN_SDC=$(SDC_SCAN)
+SCENE_SCRIPTS := $(LAYOUT_SCRIPTS) flow/scenes.tcl flow/report.tcl flow/clock_report.tcl
+
+# Build the clock trees and repair setup and hold
 clock: $(RUN)/clock/gpm.odb
 
 $(RUN)/clock/key: $(RUN)/place/gpm.odb FORCE
-	@$(STAGE_KEY) $@ $(RUN)/place/key $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/clock.tcl flow/report.tcl
+	@$(STAGE_KEY) $@ $(RUN)/place/key $(SDC_FILES) $(SCENE_SCRIPTS) flow/clock.tcl
 
 $(RUN)/clock/gpm.odb: $(RUN)/clock/key
-	@echo "clock: tree, setup and hold repair"
-	RESULTS_DIR=$(RUN)/clock INPUT_DB=$(RUN)/place/gpm.odb SDC_FILE=$(SDC_FUNC) \
+	@echo "clock: trees, setup and hold repair"
+	RESULTS_DIR=$(RUN)/clock INPUT_DB=$(RUN)/place/gpm.odb $(SCENES) \
 	  $(LAYOUT) flow/clock.tcl > $(RUN)/clock/clock.log 2>&1 \
 	  || (tail -20 $(RUN)/clock/clock.log; exit 1)
-	@grep -E '^timing:' $(RUN)/clock/clock.log
+	@grep -E '^(clock|timing):' $(RUN)/clock/clock.log
+	-$(PYTHON) scripts/check_clock.py $(RUN)/clock/clock.rpt --out $(RUN)/clock/clock_check.txt
 
-# Routing and the ECO round follow the clock stage
-route eco:
-	@echo "$@: not in the flow yet"; exit 1
+# Route globally, repair, route in detail and fill
+route: $(RUN)/route/gpm.odb
 
-# Picture of the placed design, drawn without the power grid so that the cells show
+$(RUN)/route/key: $(RUN)/clock/gpm.odb FORCE
+	@$(STAGE_KEY) $@ $(RUN)/clock/key $(SCENE_SCRIPTS) flow/route.tcl
+
+$(RUN)/route/gpm.odb: $(RUN)/route/key
+	@echo "route: global route, repair, detailed route, fill"
+	RESULTS_DIR=$(RUN)/route INPUT_DB=$(RUN)/clock/gpm.odb $(SCENES) \
+	  $(LAYOUT) flow/route.tcl > $(RUN)/route/route.log 2>&1 \
+	  || (tail -20 $(RUN)/route/route.log; exit 1)
+	@grep -E '^(route|timing):' $(RUN)/route/route.log
+
+# Repair the last violations on the routed design in an incremental round
+eco: $(RUN)/eco/gpm.odb
+
+$(RUN)/eco/key: $(RUN)/route/gpm.odb FORCE
+	@$(STAGE_KEY) $@ $(RUN)/route/key $(SCENE_SCRIPTS) flow/eco.tcl
+
+$(RUN)/eco/gpm.odb: $(RUN)/eco/key
+	@echo "eco: incremental repair of the routed design"
+	RESULTS_DIR=$(RUN)/eco INPUT_DB=$(RUN)/route/gpm.odb $(SCENES) \
+	  $(LAYOUT) flow/eco.tcl > $(RUN)/eco/eco.log 2>&1 \
+	  || (tail -20 $(RUN)/eco/eco.log; exit 1)
+	@grep -E '^(eco|timing):' $(RUN)/eco/eco.log
+
+# Write the final database, DEF, netlist and parasitics
+final: $(RUN)/final/gpm.odb
+
+$(RUN)/final/key: $(RUN)/eco/gpm.odb FORCE
+	@$(STAGE_KEY) $@ $(RUN)/eco/key $(SCENE_SCRIPTS) flow/final.tcl
+
+$(RUN)/final/gpm.odb: $(RUN)/final/key
+	@echo "final: database, DEF, netlist and parasitics"
+	RESULTS_DIR=$(RUN)/final INPUT_DB=$(RUN)/eco/gpm.odb $(SCENES) \
+	  $(LAYOUT) flow/final.tcl > $(RUN)/final/final.log 2>&1 \
+	  || (tail -20 $(RUN)/final/final.log; exit 1)
+	cp $(RUN)/place/scan_chains.txt $(RUN)/final/scan_chains.txt
+	@grep -E '^(clock|timing):' $(RUN)/final/final.log
+
+# Hand-off views, each written from the final database in a session of its own
+VIEWS = $(RUN)/views
+GDS_FILES = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+gds: $(RUN)/final/gpm.gds
+lef: $(VIEWS)/gpm.lef
+liberty: $(VIEWS)/gpm_SS.lib $(VIEWS)/gpm_FF.lib
+spef: $(RUN)/final/gpm.odb
+netlist: $(RUN)/final/gpm.odb
+sdc: $(VIEWS)/gpm_func.sdc $(VIEWS)/gpm_scan.sdc
+views: gds lef liberty sdc
+
+$(RUN)/final/gpm.gds: $(RUN)/final/gpm.odb scripts/stream_gds.py
+	@echo "gds: streaming $(RUN)/final/gpm.def"
+	$(PYTHON) scripts/stream_gds.py $(RUN)/final/gpm.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEFS) --gds $(GDS_FILES) --black-box $(MACRO_MASTERS) --out $@ > $(RUN)/final/gds.log 2>&1 \
+	  || (tail -20 $(RUN)/final/gds.log; exit 1)
+	@grep -E '^(stream|FAIL)' $(RUN)/final/gds.log
+
+$(VIEWS)/gpm.lef: $(RUN)/final/gpm.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	RESULTS_DIR=$(VIEWS) INPUT_DB=$(RUN)/final/gpm.odb VIEW=lef VIEW_FILE=$@ \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS)/lef.log 2>&1 || (tail -20 $(VIEWS)/lef.log; exit 1)
+
+$(VIEWS)/gpm_func.sdc $(VIEWS)/gpm_scan.sdc: $(VIEWS)/gpm_%.sdc: $(RUN)/final/gpm.odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS)
+	RESULTS_DIR=$(VIEWS) INPUT_DB=$(RUN)/final/gpm.odb VIEW=sdc VIEW_FILE=$@ \
+	  VIEW_SDC=constraints/$*/gpm.sdc SPEF_FILE=$(RUN)/final/gpm_SS.spef \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/sdc_$*.log; exit 1)
+
+# The timing models take their inputs' drive from the parent, so their SDC has no driving cell
+$(VIEWS)/model.sdc: $(VIEWS)/gpm_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/gpm_SS.lib $(VIEWS)/gpm_FF.lib: $(VIEWS)/gpm_%.lib: $(VIEWS)/model.sdc flow/views.tcl
+	RESULTS_DIR=$(VIEWS) INPUT_DB=$(RUN)/final/gpm.odb VIEW=liberty VIEW_FILE=$@ CORNER=$* \
+	  VIEW_SDC=$(VIEWS)/model.sdc SPEF_FILE=$(RUN)/final/gpm_$*.spef \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS)/liberty_$*.log 2>&1 || (tail -20 $(VIEWS)/liberty_$*.log; exit 1)
+
+# Pictures of the placed and the routed design, drawn without the power grid so that the cells show
 PICTURE ?= doc/gpm_placed.png
+ROUTED_PICTURE ?= doc/gpm_routed.png
+WITHOUT_GRID = awk '/^SPECIALNETS/ {grid = 1} /^    - (VDD|VSS) \+ NET/ {pin = 1} !grid && !pin {print} \
+  /;[[:space:]]*$$/ {pin = 0} /^END SPECIALNETS/ {grid = 0}'
 
-picture: $(PICTURE)
+picture: $(PICTURE) $(ROUTED_PICTURE)
 
 $(PICTURE): $(RUN)/place/gpm.odb flow/picture.tcl
-	awk '/^SPECIALNETS/ {grid = 1} /^    - (VDD|VSS) \+ NET/ {pin = 1} !grid && !pin {print} \
-	  /;[[:space:]]*$$/ {pin = 0} /^END SPECIALNETS/ {grid = 0}' $(RUN)/place/gpm.def > $(RUN)/place/picture.def
+	$(WITHOUT_GRID) $(RUN)/place/gpm.def > $(RUN)/place/picture.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RUN)/place/picture.def IMAGE_FILE=$@ \
 	  openroad -exit -no_init flow/picture.tcl > $(RUN)/place/picture.log 2>&1 \
 	  || (tail -20 $(RUN)/place/picture.log; exit 1)
+
+$(ROUTED_PICTURE): $(RUN)/final/gpm.odb flow/picture.tcl
+	$(WITHOUT_GRID) $(RUN)/final/gpm.def > $(RUN)/final/picture.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RUN)/final/picture.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.4 \
+	  openroad -exit -no_init flow/picture.tcl > $(RUN)/final/picture.log 2>&1 \
+	  || (tail -20 $(RUN)/final/picture.log; exit 1)
 
 # Prove the placed netlist equal to the RTL, with scan_en at 0 and the scan outputs taken off
 EQUIV_DIR = $(realpath $(RUN))/equiv
@@ -126,9 +217,48 @@ check-fail: $(RUN)/place/gpm.odb
 	$(PYTHON) scripts/check_floorplan.py $(RUN)/check-fail/gpm.def --settings flow/settings.tcl --lef $(LEFS) \
 	  --expect-fail $(SPOILED)
 
+# The clock and stage checks must refuse spoiled copies of the final reports
+check-fail-routed:
+	@mkdir -p $(RUN)/check-fail
+	sed -E '0,/^ *[0-9.]+ +[0-9.]+ latency$$/s//  100.0   450.0 latency/' $(RUN)/final/clock.rpt \
+	  > $(RUN)/check-fail/clock.rpt
+	! $(PYTHON) scripts/check_clock.py $(RUN)/check-fail/clock.rpt
+	sed -E 's/^(prefix +[0-9]+ +)-?[0-9.]+/\1999.0/' $(RUN)/final/timing.rpt > $(RUN)/check-fail/timing.rpt
+	! $(PYTHON) scripts/check_stages.py $(RUN)/check-fail/timing.rpt
+	@echo "check-fail-routed: both checks refused the spoiled reports"
+
 # Testbench, design and lock checks
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+# Own checks of the final design, each tried even after a failure
+FINAL_CHECKS = \
+  "$(PYTHON) scripts/check_floorplan.py $(RUN)/final/gpm.def --settings flow/settings.tcl --lef $(LEFS)" \
+  "$(PYTHON) scripts/check_fanout.py $(RUN)/final/gpm.def" \
+  "$(PYTHON) scripts/check_vt.py $(RUN)/final/gpm.def" \
+  "$(PYTHON) scripts/check_depth.py $(RUN)/final/gpm.v" \
+  "$(PYTHON) scripts/check_clock.py $(RUN)/final/clock.rpt --out $(RUN)/final/clock_check.txt" \
+  "$(PYTHON) scripts/check_stages.py $(RUN)/final/timing.rpt --out $(RUN)/final/stage_check.txt" \
+  "$(MAKE) --no-print-directory check-fail-routed"
+ifneq ($(wildcard sim.mk),)
+FINAL_CHECKS += "$(MAKE) --no-print-directory shift-sim NETLIST=$(RUN)/final/gpm.v" \
+  "$(MAKE) --no-print-directory reset-sim NETLIST=$(RUN)/final/gpm.v"
+endif
+
+# Rebuild every result, run the sign-off command in full, then the own checks
+signoff: final views
+	@failed=0; \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG) --out build/signoff-full"; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full || failed=$$((failed + 1)); \
+	for check in $(FINAL_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $$check || { echo "signoff: failed: $$check"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed failed"; test $$failed -eq 0
+
+# Slack and limits only, between layouts
+signoff-slack: final
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff-slack
 
 # Everything that CI runs, each step tried even after a failure
 CI_STEPS = bench place equiv early check check-fail
@@ -144,3 +274,6 @@ ci:
 
 clean:
 	rm -rf $(RUN)
+
+# Simulation checks, where the testbench side provides them
+-include sim.mk

@@ -5,8 +5,9 @@ gpm is laid out flat as one rectangle of about 1.5:1 with ten SRAM macros. The s
 columns on the west edge, the two result banks are stacked on the east edge, and the region array fills the
 middle. The power grid is fed over vertical M9 straps, and the north-east corner is kept free for the chip's
 thermal and voltage sensor. This page gives the sizes and the reasons for them. The scripts that build it are
-``flow/floorplan.tcl``, ``flow/pdn.tcl`` and ``flow/scan.tcl``, and every figure you can change stands in
-``flow/settings.tcl``.
+``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan.tcl``, ``flow/place.tcl``, ``flow/clock.tcl``,
+``flow/route.tcl``, ``flow/eco.tcl``, ``flow/final.tcl`` and ``flow/views.tcl``, and every figure you can
+change stands in ``flow/settings.tcl``.
 
 Outline
 -------
@@ -40,7 +41,10 @@ Macros
 
 Every macro is found by its master and placed on the site and row grid, which also puts it on the 1 nm
 manufacturing grid. All fakeram pins lie on M4 along one edge, so the orientation decides which channel
-they face.
+they face. The pins lie on the 0.048 um M4 track grid counted from the macro's origin, and the router finds
+no access to a pin off its track. A macro's y therefore steps by 2.16 um from the core's bottom edge, the
+least common multiple of the row height (0.27 um) and the M4 pitch, so that it is on the rows and its pins
+are on the tracks.
 
 =====================  ======================  ===========  ==============================================
 Macro                  Size (um)               Orientation  Place
@@ -118,9 +122,10 @@ from its M4 supply stripes to every M9 strap of the same net above it. The stack
 columns with a cut pitch of 0.114 um, the larger of the pitches that the deck needs on V6 and V8, so that a stack blocks only a few
 M3, M5 and M7 tracks under a strap.
 
-M8 runs along the rails too, so an M8 strap that covered a rail would block every stack of that rail. Each M8
-strap is therefore 0.08 um wide and lies midway between two rails, where it keeps its spacing to the stack
-pads a half row away. The straps only tie the M9 straps together, and the current reaches the rows through
+M8 runs along the rails too, so an M8 strap that covered a rail of the other net would block every stack of
+that rail. Each M8 strap is therefore 0.08 um wide and its centre line lies midway between two rails. The
+stack pads on M8 are 0.04 um high, so the strap keeps 0.075 um from the pads a half row away, against the
+0.04 um that M8 needs. The straps only tie the M9 straps together, and the current reaches the rows through
 the stacks.
 
 VDD and VSS straps alternate every 1.76 um on M9. Any 8.36 um wide macro, the narrowest, then lies under at
@@ -136,10 +141,91 @@ fakeram7_256x32. Sign-off measures it on the routed database.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the south edge, and one tree reaches the flops and the SRAM clock pins.
-The tree's wires are priced on M5, with BUFx12 at the root. ``hclk`` reaches the register slave through the
-test clock mux, so in scan mode every flop shifts on ``core_clk``. Clock gates with their test enable on
-``scan_en`` gate the region pipeline and the pair stage.
+``core_clk`` enters at the middle of the south edge and one tree reaches every flop of the core and the ten
+SRAM clock pins. ``hclk`` enters at the south edge too, and its tree starts behind the AO22 of the test clock
+mux (``u_hclk_mux.u_mux``), so that in scan mode the register slave shifts on ``core_clk``. The tree builder
+treats the mux as a gate of the ``core_clk`` tree and feeds its ``core_clk`` input from a level that balances
+the bus registers against the core in scan mode. In functional mode the bus registers are clocked from
+``hclk`` alone, through the mux and two leaf buffers. The stage report counts the registers behind the mux
+and fails if a buffer of the ``core_clk`` tree lies between the mux and a bus register.
+
+=======================  ==================================================================
+Setting                  Value and reason
+=======================  ==================================================================
+Buffers                  LVT BUFx4, BUFx8 and BUFx12f, with BUFx12f at the root, for a short
+                         insertion delay (LVT is not limited)
+Skew aim                 40 ps for the tree builder, of which it keeps about half for routing
+Wire values              M5 from the extraction rules, 19.0 ohm/um and 0.227 fF/um with
+                         neighbours at least spacing on both sides, in place of the
+                         platform's estimate of 51 ohm/um for the lower layers
+SRAM clock pins          taken off the net before the tree is built, then each is driven by
+                         its own BUFx12f beside the pin, fed from the net that feeds the
+                         nearest register leaf buffer
+Clock gates              ``gpm_clock_gate`` (ICGx1) in the RTL, test enable on ``scan_en``;
+                         the tree balances the gated branches against the free ones
+=======================  ==================================================================
+
+Left to itself the tree builder puts the macros on a tree of their own, clocked well before the registers,
+which costs hold cells on every SRAM input and read time on every SRAM output. A buffer on a register leaf
+net does not serve either, because the SRAM clock pin loads 25 fF and a BUFx4 there came 70 ps late. The
+macro's own buffer, fed from the level above the register leaves, puts the SRAM clock within the spread of
+the register clocks.
+
+After the tree both modes are read again with ``clock_tree_built`` set, so that the port budgets count from the
+mean clock arrival at the registers. Setup is then repaired at SS, and hold at every scene: functional and
+scan mode, each at SS and FF. Scan mode needs its own hold repair because the chains cross from the core to
+the bus registers, which sit behind the mux.
+
+``scripts/check_clock.py`` reads ``clock.rpt`` of a stage, prints the earliest and latest clock arrival at
+the registers and macros of each clock in each scene, and fails on a miss. The figures are recorded in
+``clock_check.txt`` beside the report. Latency counts the 5% derates, so the spread includes 10% of the
+insertion delay on top of the tree's own skew.
+
+==========  ==========  ===================  ===============================================
+Clock       Skew limit  Insertion delay      Reason
+==========  ==========  ===================  ===============================================
+core_clk    80 ps       320 ps at most       8% of the period; 240 ps of tree at SS plus
+                                             derates, with a margin for routing and repair
+hclk        40 ps       150 ps at most       56 registers on two leaf buffers
+==========  ==========  ===================  ===============================================
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing must end without overflow, and
+timing is judged on the global routes before any detailed routing. Setup and hold are repaired there once
+more, the routes are updated, and the router then routes in detail, checks antennas and the rules, and
+fills every row with fill and decap cells of all three flavors. Timing of a routed stage is read on wires
+extracted with the platform's rules.
+
+The ECO stage (``flow/eco.tcl``) works on the routed database. It times it on extracted wires, opens an
+incremental round, repairs limits, setup and hold, legalizes only the new and resized cells, and routes
+what changed. A functional patch can be given to it as a script in ``ECO_SCRIPT``. Its hold margin is 5 ps,
+against 10 ps before routing, because extraction leaves only the difference between the router's timer
+and sign-off's.
+
+Hand-off views
+--------------
+
+Every view is written from the final database, each in a session of its own:
+
+=========================================  ================================================================
+File                                       Contents
+=========================================  ================================================================
+``build/gpm/final/gpm.def``, ``gpm.odb``   the routed database, read by sign-off
+``build/gpm/final/gpm.gds``                streamed by ``scripts/stream_gds.py`` with KLayout, the
+                                           platform's layer map, and the cells kept as instances; the
+                                           SRAMs have no layout and stay empty
+``build/gpm/final/gpm.v``                  the final netlist, without fill, decap and taps
+``build/gpm/final/gpm_SS.spef``,           parasitics; the kit has one set of extraction rules, so both
+``gpm_FF.spef``                            files are the same
+``build/gpm/views/gpm.lef``                abstract
+``build/gpm/views/gpm_SS.lib``,            timing models, one session a corner, from the functional
+``gpm_FF.lib``                             constraints without ``set_driving_cell``, so that the parent's
+                                           drivers count once
+``build/gpm/views/gpm_func.sdc``,          the constraints of each mode as read on the final database
+``gpm_scan.sdc``
+=========================================  ================================================================
 
 Scan
 ----
@@ -180,3 +266,27 @@ Figure                 Target
 
 ``make check-fail`` spoils a copy of the DEF (a cell, a row and an M2 wire in the keep-out, a turned bank, a
 stream pin on the south edge and a cut chain) and passes only if the check refuses exactly those figures.
+
+Checking the routed design
+--------------------------
+
+``make signoff`` builds every stage from the synthesized netlist to the hand-off views, runs the sign-off
+command in full on both modes, and then runs the project's own checks on the final database, each even
+after another has failed:
+
+==============================  ==========================================================================
+Script                          Target
+==============================  ==========================================================================
+``check_floorplan.py``          the figures above, on the final DEF
+``check_fanout.py``             no region or pair flop drives more than 32 loads, through buffers and
+                                inverters
+``check_vt.py``                 SLVT at most 35% of the cells
+``check_depth.py``              a prediction word reaches all 65 sums within 9 edges
+``check_clock.py``              skew and insertion delay of each clock, as above
+``check_stages.py``             the prefix and accumulator stages each within 100 ps of the block's worst
+                                setup slack, on extracted wires at SS
+shift and reset simulations     every chain flushed on the final netlist, and no control output unknown
+                                after reset (where ``sim.mk`` provides them)
+==============================  ==========================================================================
+
+``make signoff-slack`` runs only the sign-off command's slack and limit checks, for use between layouts.

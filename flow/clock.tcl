@@ -1,29 +1,127 @@
 # Clock tree of gpm
 
 source flow/setup.tcl
+source flow/scenes.tcl
 
-# Price the tree's wires on M5, where it is routed
-set_wire_rc -clock -layer M5
+# Price the tree's wires on M5 from the extraction rules
+# The platform's estimate of 51 ohm/um is that of the lower layers. The tree is
+# routed on M5, with neighbours at least spacing on both sides in a busy core.
+proc rules_table {lines heading} {
+  set start [lsearch -exact $lines $heading]
+  if {$start < 0} {
+    error "extraction rules have no table '$heading'"
+  }
+  return [lindex $lines [expr {$start + 2}]]
+}
+set rules [open $platform_dir/rcx_patterns.rules]
+set lines [lmap line [split [read $rules] "\n"] {string trim $line}]
+close $rules
+lassign $clock_wire_neighbours below above
+set resistance [lindex [rules_table $lines "Metal $clock_wire_layer RESOVER 0"] 3]
+lassign [rules_table $lines "Metal $clock_wire_layer OVER $below UNDER $above"] spacing coupling fringe
+set capacitance [expr {(2 * $coupling + $fringe) * 1000}]
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+puts [format "clock: M%d wires at %.1f ohm/um and %.3f fF/um" $clock_wire_layer [expr {$resistance * 1000}] $capacitance]
 
-# Build the tree from the south edge
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+# Take the SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well
+# before the registers. They are hung on the register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend macro_clocks $inst [$pin getNet]
+  $pin disconnect
+}
+
+# Build both trees from their roots
+# hclk reaches its registers through the AO22 of the test clock mux, and its
+# tree starts behind that gate.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# Read the constraints again behind the tree, for the port budgets
-set clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# Find the register leaf buffers of a tree that no clock gate feeds
+proc free_leaf_buffers {root_net} {
+  set leaves {}
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set registers 0
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+      if {$registers > 0} {
+        lappend leaves $inst
+      } else {
+        lappend queue $output
+      }
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM on the register tree
+# Each macro gets a buffer of its own beside its clock pin, fed from the net
+# that feeds the nearest leaf buffer, so that it sits at the registers' level.
+set count 0
+foreach {inst root_net} $macro_clocks {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf [free_leaf_buffers $root_net] {
+    lassign [[$leaf findITerm A] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf buffer for [$inst getName]"
+  }
+  $pin connect [[$best findITerm A] getNet]
+  set box [$inst getBBox]
+  set outward [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -2.0 : 2.0}]
+  set location [list [expr {$pin_x / double($dbu) + $outward}] [expr {$pin_y / double($dbu)}]]
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/clk] -location $location \
+    -buffer_name clkbuf_macro_$count -net_name clknet_macro_$count
+  incr count
+  puts [format "clock: %s beside %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Read the modes again behind the tree, for the port budgets
+set ::clock_tree_built 1
+read_modes
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold, and legalize
+# Repair setup at the slow corner, then hold at every scene
 estimate_parasitics -placement
-repair_timing -setup
+repair_design
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
+# Report timing and the tree
 estimate_parasitics -placement
+set_scene func_slow
 source flow/report.tcl
-report_clock_skew >> $results/timing.rpt
+source flow/clock_report.tcl
 
 # Save the stage
 write_db $results/gpm.odb

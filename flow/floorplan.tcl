@@ -20,8 +20,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 proc snap {value origin step} {
   return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
 set site_width 0.054
 set row_height 0.27
+
+# Keep the macros on the rows and their M4 pins on the M4 tracks
+# The pins lie on the 0.048 um M4 grid from the macro's origin and the rows
+# are 0.27 um high, so a macro's y steps by 2.16 um, the least common multiple,
+# from the core's bottom edge, which is itself on both grids.
+set macro_y_step 2.16
 
 # Find the macros by master
 proc macros_of {master} {
@@ -65,8 +74,8 @@ if {[llength $columns] != 4} {
 lassign [size_of [lindex $large_banks 0]] large_width large_height
 lassign [size_of [lindex $small_banks 0]] small_width small_height
 set x [expr {$core_left + $west_margin}]
-set large_y [snap [expr {$core_top - $macro_halo - $large_height}] $core_bottom $row_height]
-set small_y [snap [expr {$large_y - $column_split - $small_height}] $core_bottom $row_height]
+set large_y [expr {$core_bottom + [snap_down [expr {$core_top - $macro_halo - $large_height - $core_bottom}] $macro_y_step]}]
+set small_y [expr {$core_bottom + [snap_down [expr {$large_y - $column_split - $small_height - $core_bottom}] $macro_y_step]}]
 foreach large $columns orient {MY R0 MY R0} step [list $column_channel $column_gap $column_channel 0] {
   set x [snap $x $core_left $site_width]
   set small ""
@@ -99,7 +108,7 @@ if {$result_x + $result_width > $core_right} {
 set result_y $core_bottom
 foreach bank $result_banks {
   place_macro -macro_name $bank -location [list $result_x $result_y] -orientation R0 -exact
-  set result_y [snap [expr {$result_y + $result_height + $result_gap}] $core_bottom $row_height]
+  set result_y [expr {$core_bottom + ceil(($result_y + $result_height + $result_gap - $core_bottom) / $macro_y_step - 1e-6) * $macro_y_step}]
 }
 
 # Hold the macros where they are

@@ -12,11 +12,12 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 
-# Lay each M8 strap between two rails
-# M8 runs along the rails, so a strap over a rail would block every stack of that rail. The strap is narrow enough
-# to keep its spacing to the stack pads on the rails half a row away.
+# Lay each M8 strap midway between two rails
+# M8 runs along the rails, so a strap over a rail of the other net would block every stack of that rail. The
+# strap is narrow enough to keep 0.075 um from the 0.04 um stack pads on the rails half a row away. The offset
+# gives the strap's centre line.
 set row_height 0.27
-set m8_offset [expr {($m8_first_row + 0.5) * $row_height - $m8_width / 2}]
+set m8_offset [expr {($m8_first_row + 0.5) * $row_height}]
 set m8_spacing [expr {round($m8_pitch / 2 / $row_height) * $row_height - $m8_width}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset -spacing $m8_spacing
 

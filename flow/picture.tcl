@@ -1,4 +1,4 @@
-# Picture of the placed gpm
+# Picture of a gpm stage
 
 source flow/settings.tcl
 
@@ -13,5 +13,10 @@ foreach master $macro_masters {
 read_def $::env(DEF_FILE)
 
 # Draw the cells and macros
-# Keep 0.25 um a pixel, the coarsest scale at which the viewer still draws standard cells.
-save_image -resolution 0.25 $::env(IMAGE_FILE)
+# Keep 0.25 um a pixel, the coarsest scale at which the viewer still draws standard cells,
+# unless the caller asks for a coarser picture of the wiring.
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)

@@ -7,8 +7,9 @@ source flow/scan.tcl
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 stitch_scan_chains $results/scan_chains.txt
 
-# Repair and legalize
+# Buffer the ports, then repair and legalize
 # scan_en is held by case analysis in the functional mode, so its buffer tree needs -case_ports.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement -max_displacement $max_displacement

@@ -12,12 +12,18 @@ foreach {group patterns} $path_groups {
   if {[llength $ends] == 0} {
     error "path group $group matches no register"
   }
-  group_path -name $group -to $ends
+  if {![info exists ::grouped_paths]} {
+    group_path -name $group -to $ends
+  }
   lappend grouped $group $ends
 }
+set ::grouped_paths 1
 
 # Sum the slack of each group's data pins
-set report [open $results/timing.rpt w]
+if {![info exists report_name]} {
+  set report_name timing
+}
+set report [open $results/$report_name.rpt w]
 puts $report [format "%-14s %8s %10s %10s" group ends wns_ps tns_ps]
 foreach {group ends} $grouped {
   set worst 1e9
@@ -43,12 +49,23 @@ set summary [format "design wns %.1f ps, tns %.1f ps, hold wns %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 puts $report $summary
 puts "timing: $summary"
+
+# Add the worst slack of each scene
+if {[info exists timing_scenes] && [llength [get_scenes]] > 1} {
+  foreach {scene setting} $timing_scenes {
+    set line [format "scene %-10s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    puts $report $line
+    puts "timing: $line"
+  }
+}
 close $report
 
 # Add the worst paths and the limits
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $results/timing.rpt
-report_checks -path_delay min -group_path_count 1 -digits 1 >> $results/timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $results/$report_name.rpt
+report_checks -path_delay min -group_path_count 1 -digits 1 >> $results/$report_name.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/$report_name.rpt
 
 # List the ends that no constraint times
 check_setup -verbose -unconstrained_endpoints > $results/unconstrained.rpt

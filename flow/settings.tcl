@@ -10,6 +10,23 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 set scan_buffer BUFx2_ASAP7_75t_R
 
+# Liberty files of one corner in every flavor, macros last
+proc corner_libs {corner} {
+  global platform_dir macro_masters
+  set lib_dir $platform_dir/lib/NLDM
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      lappend files $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
 # Synthesis
 set synth_threads 4
 set synth_corner SS
@@ -72,9 +89,34 @@ set place_seed 1
 set max_displacement 40
 
 # Clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set hold_margin 0.0
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_mux_cell u_hclk_mux.u_mux
+set clock_wire_layer 5
+set clock_wire_neighbours {4 6}
+set clock_skew_limit {core_clk 80 hclk 40}
+set clock_latency_limit {core_clk 320 hclk 150}
+
+# Timing repair, in ps
+set setup_margin 10
+set hold_margin 10
+set eco_hold_margin 5
+set timing_scenes {
+  func_slow {func SS}
+  func_fast {func FF}
+  scan_slow {scan SS}
+  scan_fast {scan FF}
+}
+
+# Fill
+set filler_cells {}
+foreach flavor $vt_flavors {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${filler}_ASAP7_75t_$flavor
+  }
+}
 
 # Reports
 set path_groups {
@@ -84,3 +126,8 @@ set path_groups {
   pair {*u_result_path.u_pair.*}
 }
 set check_utilization {0.45 0.56}
+set balanced_stages {prefix accumulator}
+set stage_balance_limit 100
+
+# Hand-off
+set physical_cells {*/FILLER* */DECAP* */TAPCELL*}

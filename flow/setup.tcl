@@ -13,16 +13,12 @@ foreach master $macro_masters {
   read_lef $platform_dir/lef/$master.lef
 }
 
-# Read the slow corner, macros last
+# Read the slow corner, or the one named, macros last
 set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
-  }
-}
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : $synth_corner}]
+set slow_libs [corner_libs $corner]
+foreach lib $slow_libs {
+  read_liberty $lib
 }
 
 # Read the design
