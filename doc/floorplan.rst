@@ -33,8 +33,16 @@ With the first full synthesis (5,796 um2 of cells, 10,135 um2 of macros) this gi
 
 The core is 226.80 x 151.20 um, which is a ratio of 1.50 and a utilization of 53.0% with the allowances.
 Both sides are multiples of 2.16 um, so that the core holds whole sites (0.054 um) and whole rows (0.27 um).
-The die adds a margin of 2.16 um on each side and measures 231.12 x 155.52 um. The outline is fixed at RTL
-freeze from the cell area of the first routed database. Until then it follows the synthesized netlist.
+The die adds a margin of 2.16 um on each side and measures 231.12 x 155.52 um.
+
+The outline was fixed at RTL freeze from the first complete routed database (run R04 in runs/). That
+database held 6,833 um2 of standard cells with taps and hold cells, and the macros, in a core of
+224.64 x 149.04 um, which is 51.9% by the definition above. For 53% the core area less the keep-out must be
+(6,833 + 10,135) / 0.53 = 32,015 um2. Keeping the height, which the bank columns set, and a width on the
+2.16 um step gives a core of 220.32 x 149.04 um (53.1%, ratio 1.48) and a die of 224.64 x 153.36 um, or
+34,451 um2. ``flow/settings.tcl`` holds the frozen core, and ``scripts/floorplan_size.py`` takes it in place
+of the computed one. Utilization is measured again on each final routed database by
+``scripts/check_floorplan.py``.
 
 Macros
 ------

@@ -33,6 +33,10 @@ set synth_corner SS
 set dont_use {DFFHQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Outline
+# The core is fixed at RTL freeze from the first complete routed database,
+# which held 51.9% at 224.64 x 149.04 um; 220.32 x 149.04 um gives 53%.
+set frozen_core_width 220.32
+set frozen_core_height 149.04
 set target_utilization 0.53
 set aspect_ratio 1.5
 set scan_allowance 0.12

@@ -49,6 +49,12 @@ def main():
         height = column
     width = snap(width)
     height = snap(height)
+
+    # Keep the outline fixed at RTL freeze
+    if settings.get("frozen_core_width") and settings.get("frozen_core_height"):
+        width = settings["frozen_core_width"]
+        height = settings["frozen_core_height"]
+        print(f"outline frozen at {width:.2f} x {height:.2f} um")
     utilization = (grown + macros) / (width * height - keepout)
 
     print(f"synthesized cells {cells:10.1f} um2")
