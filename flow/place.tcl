@@ -12,6 +12,17 @@ stitch_scan_chains $results/scan_chains.txt
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Keep the port nets as they are
+# Later timing repair once took out the buffer behind src_valid and joined the
+# port straight to logic. The clock ports stay free for the tree builder.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni {core_clk hclk}} {
+    $net setDoNotTouch 1
+  }
+}
+
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
