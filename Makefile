@@ -22,6 +22,8 @@ include tools/tools.mk
 STAGE_KEY = $(PYTHON) scripts/stage_key.py
 LAYOUT_SCRIPTS := flow/settings.tcl flow/setup.tcl
 
+
+.PHONY: model-test check-tests bench-full
 .PHONY: all synth floorplan place clock route eco final views gds lef liberty spef netlist sdc picture equiv early \
   check check-fail check-fail-routed bench ci signoff signoff-slack clean FORCE
 .DELETE_ON_ERROR:
@@ -246,10 +248,11 @@ FINAL_CHECKS += "$(MAKE) --no-print-directory shift-sim NETLIST=$(RUN)/final/gpm
 endif
 
 # Rebuild every result, run the sign-off command in full, then the own checks
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff: final views
 	@failed=0; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG) --out build/signoff-full"; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	for check in $(FINAL_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $$check || { echo "signoff: failed: $$check"; failed=$$((failed + 1)); }; \
@@ -260,8 +263,34 @@ signoff: final views
 signoff-slack: final
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff-slack
 
+# Reference model's self-test, and the committed case files against a fresh generation
+model-test:
+	$(PYTHON) model/test_model.py
+	@mkdir -p build/cases
+	$(PYTHON) model/make_cases.py --out build/cases > build/cases/make_cases.log
+	diff -r -x checks tests/cases build/cases -x make_cases.log
+	@echo "model-test: the case files equal a fresh generation"
+
+# Own netlist checks on their good and bad cases
+check-tests:
+	@mkdir -p build/checks
+	cp tests/cases/checks/*.v tests/cases/checks/*.def build/checks/
+	cd build/checks && $(PYTHON) $(CURDIR)/scripts/check_depth.py depth_good.v --lanes 8 --words 2
+	cd build/checks && ! $(PYTHON) $(CURDIR)/scripts/check_depth.py depth_bad.v --lanes 8 --words 2
+	cd build/checks && $(PYTHON) $(CURDIR)/scripts/check_fanout.py fanout_good.def
+	cd build/checks && ! $(PYTHON) $(CURDIR)/scripts/check_fanout.py fanout_bad.def
+	cd build/checks && $(PYTHON) $(CURDIR)/scripts/check_vt.py vt_good.v
+	cd build/checks && ! $(PYTHON) $(CURDIR)/scripts/check_vt.py vt_bad.v
+	@echo "check-tests: each check passed its good case and refused its bad one"
+
+# Testbench, coverage and mutants on the RTL, as CI runs them
+CI_JOBS ?= 8
+
+bench-full:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff-bench-full
+
 # Everything that CI runs, each step tried even after a failure
-CI_STEPS = bench place equiv early check check-fail
+CI_STEPS = model-test check-tests bench-full place equiv early check check-fail
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The figures come
+from the run's own reports: setup slack at SS in func mode, hold slack at FF
+over both modes, global-route overflow, router markers after detailed
+routing, cell count and standard-cell area in um2 (taps and fill excluded). Placement and
+clock-stage slacks are the router's estimates with ideal or estimated
+parasitics; routed slacks are extracted, and the sign-off rows are the
+sign-off command's own figures. A dash marks a stage that the run did not
+reach.
+
+===== ========== ============= ========= ======== ========= ======== ===== ======== ======= ========================
+Run   Commit     Stage reached WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Cells    Area    Record
+===== ========== ============= ========= ======== ========= ======== ===== ======== ======= ========================
+R01   (tree)     placement     +7.4      0        -5.6      -        -     38,337   5,787   r01_trial_placement.rst
+R02   a031340    placement     -1.2      -1.2     -5.4      -        -     33,241   5,248   r02_first_placement.rst
+R03   6143660    placement     +33.8     0        +12.1     -        -     33,418   5,372   clones.rst
+R04   708d263    sign-off      +35.5     0        +9.3      0        0     40,016   6,664   r04_first_full_pass.rst
+===== ========== ============= ========= ======== ========= ======== ===== ======== ======= ========================
+
+Cells and area are the synthesized netlist's for the placement runs and
+the placed standard cells (without taps and fill) for the sign-off run.
+R01 placed an RTL snapshot of the working tree that was never committed as
+such; its result path was rewritten before the RTL's first commit. The hold
+figures of R01 to R03 are at SS before the clock tree.
