@@ -384,3 +384,12 @@ Header bits  Field
 4:3          log2(W/8)
 2:0          N
 ============ ========================
+
+RTL freeze
+----------
+
+The RTL is frozen as committed in 6143660, the first RTL to go through every
+stage to GDS and the full sign-off run. From then on an RTL change needs a
+reason from a report, a review row or a failing test, and each change is
+recorded in runs/ with that reason. The outline was fixed at the same point
+(doc/floorplan.rst, section Outline).
