@@ -120,7 +120,7 @@ Layer  Direction   Shape                            Role
 =====  ==========  ===============================  ==============================================
 M1     horizontal  0.018 um rails on the rows       cell supply pins
 M2     horizontal  0.018 um rails on the rows       the foot of every stack
-M8     horizontal  0.08 um straps, 10.8 um pitch    ties the M9 straps together
+M8     horizontal  0.07 um straps, 10.8 um pitch    ties the M9 straps together
 M9     vertical    0.96 um straps, 3.52 um pitch    the block's supply pins, fed from above
 =====  ==========  ===============================  ==============================================
 
@@ -131,10 +131,17 @@ columns with a cut pitch of 0.114 um, the larger of the pitches that the deck ne
 M3, M5 and M7 tracks under a strap.
 
 M8 runs along the rails too, so an M8 strap that covered a rail of the other net would block every stack of
-that rail. Each M8 strap is therefore 0.08 um wide and its centre line lies midway between two rails. The
-stack pads on M8 are 0.04 um high, so the strap keeps 0.075 um from the pads a half row away, against the
-0.04 um that M8 needs. The straps only tie the M9 straps together, and the current reaches the rows through
-the stacks.
+that rail. Each M8 strap is therefore 0.07 um wide and its centre line lies midway between two rails. The
+stack pads on M8 are 0.04 um high and their edges lie 0.115 um from the centre line, so the strap keeps
+
+.. math::
+
+   0.115 - 0.07 / 2 = 0.080\ \mathrm{um}
+
+from the pads a half row away. The ASAP7 deck needs 0.08 um beside an M8 edge of 80 to 120 nm. A strap ends
+wherever a macro or the keep-out cuts it, and its end is an edge as long as the strap is wide, so a strap of
+0.08 um would stand only 0.075 um from the pads at those ends. The straps only tie the M9 straps together, and the
+current reaches the rows through the stacks.
 
 VDD and VSS straps alternate every 1.76 um on M9. Any 8.36 um wide macro, the narrowest, then lies under at
 least two straps of each net:

@@ -14,8 +14,9 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m
 
 # Lay each M8 strap midway between two rails
 # M8 runs along the rails, so a strap over a rail of the other net would block every stack of that rail. The
-# strap is narrow enough to keep 0.075 um from the 0.04 um stack pads on the rails half a row away. The offset
-# gives the strap's centre line.
+# strap is 0.07 um wide, so it keeps 0.08 um from the 0.04 um stack pads on the rails half a row away. The deck
+# asks 0.08 um beside any M8 edge 80 to 120 nm long, and a strap of 0.08 um has such edges at every end where a
+# macro or the keep-out cuts it. The offset gives the strap's centre line.
 set row_height 0.27
 set m8_offset [expr {($m8_first_row + 0.5) * $row_height}]
 set m8_spacing [expr {round($m8_pitch / 2 / $row_height) * $row_height - $m8_width}]

@@ -68,7 +68,7 @@ set rail_width 0.018
 set m9_width 0.96
 set m9_pitch 3.52
 set m9_offset 1.0
-set m8_width 0.08
+set m8_width 0.07
 set m8_pitch 10.8
 set m8_first_row 10
 set stack_cut_pitch 0.114
