@@ -17,10 +17,11 @@ R01   (tree)     placement     +7.4      0        -5.6      -        -     38,33
 R02   a031340    placement     -1.2      -1.2     -5.4      -        -     33,241   5,248   r02_first_placement.rst
 R03   6143660    placement     +33.8     0        +12.1     -        -     33,418   5,372   clones.rst
 R04   708d263    sign-off      +35.5     0        +9.3      0        0     40,016   6,664   r04_first_full_pass.rst
+R05   22c6639    sign-off      +36.5     0        +4.7      0        0     40,631   6,737   r05_freeze.rst
 ===== ========== ============= ========= ======== ========= ======== ===== ======== ======= ========================
 
 Cells and area are the synthesized netlist's for the placement runs and
-the placed standard cells (without taps and fill) for the sign-off run.
+the placed standard cells (without taps and fill) for the sign-off runs.
 R01 placed an RTL snapshot of the working tree that was never committed as
 such; its result path was rewritten before the RTL's first commit. The hold
 figures of R01 to R03 are at SS before the clock tree.
