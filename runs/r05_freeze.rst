@@ -8,6 +8,11 @@ RTL of the freeze commit 6143660. The sign-off command's verdict was
 ``levels``, ``faults`` and ``record`` not applicable, and every own check of
 ``make signoff`` passed (``signoff: 0 failed``).
 
+The run was repeated from an empty build folder at commit b6732f0, whose
+flow, constraints and RTL are those of 22c6639, with sign-off 1.6d. It gave
+the same verdict, every own check passed again, and the 17 figures that it
+wrote to runs/signoff.csv were the same to the last digit.
+
 Failed attempts on the way
 --------------------------
 
