@@ -59,7 +59,10 @@ the core less the keep-out) is 53.2%.
 Weaknesses
 ----------
 
-- Hold at FF is thin: +4.7 ps.
+- Hold at FF is thin: +4.7 ps, on ``pred_data`` input paths timed
+  against their port budget (five of them under 10 ps in func mode). In
+  func mode at FF the first register-to-register path in sign-off's hold
+  report, the host reset synchronizer's retiming flop, has +18.7 ps.
 - The ``scan_en`` port net drives a scan-enable pin and an inverter
   directly, with no buffer between the port and the logic; sign-off did
   not flag it.

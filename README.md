@@ -56,7 +56,8 @@ SDC), RTL freeze and the outline.
 
 Open and weak points, none of them a sign-off miss:
 
-- Hold at FF has only +4.7 ps to spare.
+- Hold at FF has only +4.7 ps to spare, on a few `pred_data` input paths timed against their port budget; in
+  func mode at FF the first register-to-register path in sign-off's hold report has +18.7 ps.
 - SRAM timing rests on the macros' typical-only views.
 - IR drop is fed over every M9 supply pin, since there is no bump map yet.
 - The `scan_en` port drives a scan-enable pin and an inverter without a buffer between.
