@@ -65,6 +65,14 @@ output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# Bus reset, used as a synchronous reset in the bus domain
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Clock and reset pins
 [[timing.port]]
 name = ["core_clk", "hclk", "core_rst_n", "hresetn"]
@@ -90,6 +98,11 @@ top_supply_layer = "M9"
 figure = "region_rate"
 value = "bench_cu64_cycles * bench_lanes / 24576"
 max = 1.03
+
+# Outline fixed at RTL freeze: die 224.64 x 153.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 34451
 
 # Back-to-back 8x8 CUs, set by the pair stage
 [[goal]]

@@ -14,13 +14,6 @@ sdc = ["constraints/func/gpm.sdc"]
 name = "scan"
 sdc = ["constraints/scan/gpm.sdc"]
 
-# Bus reset, timed like an AHB-Lite input because the bus domain uses it as a
-# synchronous reset and serves a transfer in the first cycle after release
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.0, 1.0]
-
 # Scan ports in func mode, constrained like the source stream, although
 # case analysis on scan_en leaves them no path to or from a register
 [[timing.port]]
