@@ -24,6 +24,24 @@ EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top gpm $(addprefix --lib ,$(EQUIV_LIBS)) 
 EQUIV_JOB = tools/eqcheck_job.yml
 EQUIV = $(EQUIV_TOOL) --config
 
+# Register-paired proof of the final netlist
+EQUIV_PAIRED_JOB = tools/eqcheck_final.yml
+
+# The kit's flops hold the complement of D as their state, so none would pair with its RTL register. The
+# checker accepts a complement only beside plain clocks, which the scan clock mux of hclk is not. The paired
+# job therefore reads copies of the sequential libraries in which the state holds D itself. The pins keep
+# their functions.
+EQUIV_SEQUENTIAL_LIBS = $(filter $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(EQUIV_LIBS))
+EQUIV_PAIRED_LIBS = $(foreach lib,$(EQUIV_LIBS),\
+  $(if $(filter $(lib),$(EQUIV_SEQUENTIAL_LIBS)),$(1)/$(notdir $(lib)),$(lib)))
+EQUIV_STORED_STATE = sed -e '/ff (IQN,IQNN)/,/}/{s/next_state : "\(.*\)";/next_state : "!(\1)";/; \
+  s/\<clear :/swap :/; s/\<preset :/clear :/; s/\<swap :/preset :/; \
+  s/\(clear_preset_var[12] :\) L;/\1 swap;/; s/\(clear_preset_var[12] :\) H;/\1 L;/; s/ swap;/ H;/}' \
+  -e 's/ff (IQN,IQNN)/ff (IQD,IQDN)/; s/function : "IQN"/function : "!IQD"/'
+
+# Verdict and diagnosis lines of the checker's log
+EQUIV_SUMMARY = grep -h -E '\[$(EQUIV_TOOL)\] (Verdict|diagnosis|No difference)'
+
 # Simulator
 # Commands of the own simulation scripts, which fill in {top}, {files} and {args}
 SIM_THREADS ?= 4
