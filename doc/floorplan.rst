@@ -110,7 +110,8 @@ Keep-out
 
 The 30 x 30 um square at the north-east corner of the die has no cells, rows or M1 to M7 shapes. It carries a
 placement blockage and routing blockages on M1 to M7, and the rows that reach it are cut back 1.08 um short of
-it before the taps are placed, so no rail, tap or stack is drawn there. Only the M8 and M9 straps cross it.
+it before the taps are placed, so no rail, tap or stack is drawn there. Only the M9 straps cross it. The
+abstract leaves these blockages out, because the chip places its sensor there.
 
 Power grid
 ----------
@@ -120,8 +121,8 @@ Layer  Direction   Shape                            Role
 =====  ==========  ===============================  ==============================================
 M1     horizontal  0.018 um rails on the rows       cell supply pins
 M2     horizontal  0.018 um rails on the rows       the foot of every stack
-M8     horizontal  0.07 um straps, 10.8 um pitch    ties the M9 straps together
-M9     vertical    0.96 um straps, 3.52 um pitch    the block's supply pins, fed from above
+M8     horizontal  0.188 x 0.06 um pads             part of each stack
+M9     vertical    0.76 um straps, 3.52 um pitch    the block's supply pins, fed from above
 =====  ==========  ===============================  ==============================================
 
 M2, M4 and M8 all run horizontally, so a stack from M8 would meet only the few rails under it. Each M2 rail
@@ -130,25 +131,20 @@ from its M4 supply stripes to every M9 strap of the same net above it. The stack
 columns with a cut pitch of 0.114 um, the larger of the pitches that the deck needs on V6 and V8, so that a stack blocks only a few
 M3, M5 and M7 tracks under a strap.
 
-M8 runs along the rails too, so an M8 strap that covered a rail of the other net would block every stack of
-that rail. Each M8 strap is therefore 0.07 um wide and its centre line lies midway between two rails. The
-stack pads on M8 are 0.04 um high and their edges lie 0.115 um from the centre line, so the strap keeps
-
-.. math::
-
-   0.115 - 0.07 / 2 = 0.080\ \mathrm{um}
-
-from the pads a half row away. The ASAP7 deck needs 0.08 um beside an M8 edge of 80 to 120 nm. A strap ends
-wherever a macro or the keep-out cuts it, and its end is an edge as long as the strap is wide, so a strap of
-0.08 um would stand only 0.075 um from the pads at those ends. The straps only tie the M9 straps together, and the
-current reaches the rows through the stacks.
+The grid has no M8 straps. M8 runs along the rails, and the deck asks 1 um beside any M8 edge of 1 um or
+more (M8.S.8), which no strap can keep from the stack pads on the rails a row away. The via rule draws each
+M8 pad only as high as the V8 cut, 0.04 um, where the deck asks 0.06 um for edges under 0.4 um (M8.W.2), so
+the grid script adds a 0.188 x 0.06 um rectangle over every pad. The current reaches the rows through the
+stacks, and the M1 and M2 rails tie the M9 straps together sideways. The M9 straps are 0.76 um wide, so
+that neighbours stand 1.0 um apart, as M9.S.8 asks of edges of 1 um or more. The record of run R06 in runs/ gives the
+marker counts of the deck's V7 to V8 rules on the whole die before and after.
 
 VDD and VSS straps alternate every 1.76 um on M9. Any 8.36 um wide macro, the narrowest, then lies under at
 least two straps of each net:
 
 .. math::
 
-   2 \times 3.52 + 0.96 = 8.00\ \mathrm{um} \le 8.36\ \mathrm{um}
+   2 \times 3.52 + 0.76 = 7.80\ \mathrm{um} \le 8.36\ \mathrm{um}
 
 The static drop limit is 3% per rail at SS with 4 mW per fakeram_256x128 and fakeram7_64x256 and 2 mW per
 fakeram7_256x32. Sign-off measures it on the routed database.
@@ -186,10 +182,19 @@ net does not serve either, because the SRAM clock pin loads 25 fF and a BUFx4 th
 macro's own buffer, fed from the level above the register leaves, puts the SRAM clock within the spread of
 the register clocks.
 
-After the tree both modes are read again with ``clock_tree_built`` set, so that the port budgets count from the
-mean clock arrival at the registers. Setup is then repaired at SS, and hold at every scene: functional and
+After the tree the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from
+the mean clock arrival at the registers. Setup is then repaired at SS, and hold at every scene: functional and
 scan mode, each at SS and FF. Scan mode needs its own hold repair because the chains cross from the core to
 the bus registers, which sit behind the mux.
+
+Each scene has a mode of its own. A port budget counts from the register whose clock arrival lies nearest the
+mean over every scene that stands when the constraints are read, while sign-off takes that mean at one corner
+in a session of its own. In run R05 the flow read both corners into one mode, and its reference register sat
+about 5 ps later at FF than sign-off's, so the ``pred_data`` input paths that the flow had repaired to 11.6 ps
+ended at 4.7 ps in sign-off. The routing, ECO and final stages now define the fast functional scene first and
+read its constraints before any other scene stands, so its port budgets count from the FF mean as sign-off's
+do. Sign-off's own extraction read the same paths another 2 ps tighter, so every stage repairs hold to 13 ps,
+3 ps past the specification's 10 ps.
 
 ``scripts/check_clock.py`` reads ``clock.rpt`` of a stage, prints the earliest and latest clock arrival at
 the registers and macros of each clock in each scene, and fails on a miss. The figures are recorded in
@@ -215,9 +220,8 @@ extracted with the platform's rules.
 
 The ECO stage (``flow/eco.tcl``) works on the routed database. It times it on extracted wires, opens an
 incremental round, repairs limits, setup and hold, legalizes only the new and resized cells, and routes
-what changed. A functional patch can be given to it as a script in ``ECO_SCRIPT``. Its hold margin is 5 ps,
-against 10 ps before routing, because extraction leaves only the difference between the router's timer
-and sign-off's.
+what changed. A functional patch can be given to it as a script in ``ECO_SCRIPT``. It repairs hold to the
+same 13 ps as the stages before it.
 
 Hand-off views
 --------------
@@ -251,6 +255,14 @@ sorted by x into 16 strips of equal count to one flop. Each chain runs down the 
 its east half, from ``scan_in[i]`` to a buffer that replaces the tie cell of ``scan_out[i]``. A chain never
 ends on the first flop of a synchronizer. SDFH has only QN, so the data inverts at every flop. Each chain's
 length and order are written to ``build/gpm/place/scan_chains.txt``.
+
+Right after stitching, ``scan_en`` gets a tree of its own in place of whatever buffers global placement put
+on it. A BUFx12f stands at the port, on the north edge, and drives four quadrant BUFx12f. Each quadrant
+buffer drives four region BUFx12f, and each region buffer up to 32 leaf BUFx4f, each of which drives at most
+24 SE pins of scan flops and clock gates. Every level is cut by place, at the median of the wider side, from
+the pins below it, and each buffer starts at the middle of its pins before legalization. The tree's nets are
+kept from later repair. ``scan_en`` changes between shift and capture at the shift rate, so scan mode times it
+as an input against ``core_clk`` with the same budget as the other inputs.
 
 Checking the floorplan
 ----------------------

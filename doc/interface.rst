@@ -526,6 +526,8 @@ Scan mode
 
 In scan mode ``test_mode`` is 1, every flop but the reset synchronizers' is on
 one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` = 1
-shifts. The reset pins then reach the logic directly, and the SRAMs are not
+shifts. ``scan_en`` may change between shift and capture at the 100 MHz shift
+rate. Scan mode times it like the other inputs, within 0 to 2.0 ns of
+``core_clk``. The reset pins then reach the logic directly, and the SRAMs are not
 on the chains. In functional mode both ``test_mode`` and ``scan_en`` must be
 0.

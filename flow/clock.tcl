@@ -107,7 +107,6 @@ foreach {inst root_net} $macro_clocks {
 # Read the modes again behind the tree, for the port budgets
 set ::clock_tree_built 1
 read_modes
-set_propagated_clock [all_clocks]
 
 # Repair setup at the slow corner, then hold at every scene
 estimate_parasitics -placement

@@ -1,10 +1,8 @@
 # ECO round of gpm
 
 source flow/setup.tcl
-source flow/scenes.tcl
 set ::clock_tree_built 1
-read_modes
-set_propagated_clock [all_clocks]
+source flow/scenes.tcl
 set_scene func_slow
 
 # Time the routed design on extracted wires
@@ -30,7 +28,7 @@ if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
 # Repair limits, setup and hold on the extracted wires
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # Legalize only the new and resized cells
 set changed 0

@@ -1,10 +1,8 @@
 # Final database of gpm
 
 source flow/setup.tcl
-source flow/scenes.tcl
 set ::clock_tree_built 1
-read_modes
-set_propagated_clock [all_clocks]
+source flow/scenes.tcl
 set_scene func_slow
 
 # Write the database and the DEF for sign-off

@@ -6,9 +6,10 @@ source flow/scan.tcl
 # Place, then stitch the chains by location
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 stitch_scan_chains $results/scan_chains.txt
+build_scan_enable_tree
 
 # Buffer the ports, then repair and legalize
-# scan_en is held by case analysis in the functional mode, so its buffer tree needs -case_ports.
+# test_mode is held by case analysis in the functional mode, so its buffers need -case_ports.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports

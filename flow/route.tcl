@@ -1,10 +1,8 @@
 # Routing of gpm
 
 source flow/setup.tcl
-source flow/scenes.tcl
 set ::clock_tree_built 1
-read_modes
-set_propagated_clock [all_clocks]
+source flow/scenes.tcl
 set_scene func_slow
 
 # Route globally, failing on any overflow

@@ -149,3 +149,111 @@ proc stitch_scan_chains {record} {
   close $file
   global_connect
 }
+
+# Split {item x y} points into groups of at most limit, cutting the wider side at its median
+proc split_by_place {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+# Place a buffer at the middle of its loads and drive them from a new net
+proc drive_group {name master loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign $load iterm load_x load_y
+    $iterm disconnect
+    $iterm connect $net
+    incr x $load_x
+    incr y $load_y
+  }
+  set count [llength $loads]
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {$x / $count - $width / 2}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 1
+  set box [$buffer getBBox]
+  return [list [$buffer findITerm A] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Distribute scan_en from a buffer at its port through a planned tree
+# Each level is cut by place from the loads below it, so every leaf drives a
+# compact group of scan flops and clock gates, and the tree's nets are kept
+# from later repair.
+proc build_scan_enable_tree {} {
+  global scan_enable_levels
+  set block [ord::get_db_block]
+  set port_net [$block findNet scan_en]
+
+  # Collect the scan-enable pins behind any buffers and inverter pairs that placement put in
+  set points {}
+  set nets [list $port_net 0]
+  set removed 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net inverted]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master -> kind]} {
+        lappend nets [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]
+        odb::dbInst_destroy $inst
+        incr removed
+      } elseif {$inverted} {
+        error "scan_en reaches [$inst getName] inverted"
+      } else {
+        set box [$inst getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$net ne $port_net} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set pins [llength $points]
+  puts "scan: scan_en has $pins pins behind $removed buffers and inverters"
+
+  # Build the levels from the leaves up
+  foreach {level master limit} $scan_enable_levels {
+    set groups [split_by_place $points $limit]
+    set points {}
+    set index 0
+    foreach group $groups {
+      lappend points [drive_group scan_enable_${level}_$index $master $group]
+      incr index
+    }
+    puts "scan: scan_en $level level of [llength $groups] $master"
+  }
+
+  # Put the port buffer at the pin
+  set port [$block findBTerm scan_en]
+  set pin_box [$port getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $scan_enable_levels end-1]] scan_enable_port]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block scan_enable_port_net]
+  [$buffer findITerm Y] connect $net
+  foreach point $points {
+    [lindex $point 0] connect $net
+  }
+  set core [$block getCoreArea]
+  set y [expr {min([$pin_box yMin], [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation [$pin_box xMin] $y
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 1
+  puts "scan: scan_en reaches $pins pins through [llength $points] top buffers"
+}

@@ -65,14 +65,13 @@ set row_halo 1.08
 
 # Power grid
 set rail_width 0.018
-set m9_width 0.96
+set m9_width 0.76
 set m9_pitch 3.52
 set m9_offset 1.0
-set m8_width 0.07
-set m8_pitch 10.8
-set m8_first_row 10
 set stack_cut_pitch 0.114
 set stack_max_columns 2
+set stack_pad_length 0.188
+set stack_pad_height 0.06
 set supply_pin_layer M9
 
 # Routing
@@ -85,6 +84,12 @@ set scan_chains 16
 set scan_flop_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_excluded {u_core_reset_sync.* u_host_reset_sync.*}
 set sync_first_stages {*.sync_meta*}
+# Levels of the scan-enable tree from the leaves up, with the most pins of each buffer
+set scan_enable_levels {
+  leaf BUFx4f_ASAP7_75t_R 24
+  region BUFx12f_ASAP7_75t_R 32
+  quadrant BUFx12f_ASAP7_75t_R 4
+}
 
 # Placement
 set place_threads 8
@@ -104,14 +109,17 @@ set clock_skew_limit {core_clk 80 hclk 40}
 set clock_latency_limit {core_clk 320 hclk 150}
 
 # Timing repair, in ps
+# Sign-off extracts the layout afresh and times each corner in a session of
+# its own. On the routed design of run R05 that put the worst hold paths about
+# 2 ps below the flow's own figures, so every stage aims 3 ps past the
+# specification's hold margin of 10 ps.
 set setup_margin 10
-set hold_margin 10
-set eco_hold_margin 5
+set hold_margin 13
 set timing_scenes {
-  func_slow {func SS}
   func_fast {func FF}
-  scan_slow {scan SS}
   scan_fast {scan FF}
+  func_slow {func SS}
+  scan_slow {scan SS}
 }
 
 # Fill
