@@ -202,6 +202,26 @@ equiv: $(RUN)/place/gpm.odb
 	sed "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,\]|]|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yml
 	cd $(EQUIV_DIR) && $(EQUIV) job.yml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
+# Prove the final netlist equal to the RTL register by register, with scan_en at 0 and the scan outputs taken off
+EQUIV_FINAL_DIR = $(realpath build)/equiv-final
+EQUIV_FINAL_NETLIST ?= $(RUN)/final/gpm.v
+
+.PHONY: equiv-final
+equiv-final: $(RUN)/final/gpm.odb
+	@rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	@echo "equiv-final: reference of the RTL"
+	$(EQUIV_REFERENCE) -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_SOURCES) \
+	  > $(EQUIV_FINAL_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_FINAL_DIR)/reference.log; exit 1)
+	$(PYTHON) scripts/strip_ports.py $(EQUIV_FINAL_NETLIST) scan_out --out $(EQUIV_FINAL_DIR)/in/gpm.v
+	cp -r $(RUN)/synth/stages $(EQUIV_FINAL_DIR)/in/stages
+	$(foreach lib,$(EQUIV_SEQUENTIAL_LIBS),$(EQUIV_STORED_STATE) $(lib) > $(EQUIV_FINAL_DIR)/in/$(notdir $(lib)) &&) true
+	sed "s|@LIBS@|$(foreach lib,$(call EQUIV_PAIRED_LIBS,$(EQUIV_FINAL_DIR)/in),'$(lib)',)|; s|,\]|]|" \
+	  $(EQUIV_PAIRED_JOB) > $(EQUIV_FINAL_DIR)/job.yml
+	@echo "equiv-final: proving $(EQUIV_FINAL_NETLIST) register by register"
+	@cd $(EQUIV_FINAL_DIR) && start=$$(date +%s); $(EQUIV) job.yml > run.log 2>&1; status=$$?; \
+	  $(EQUIV_SUMMARY) run.log || tail -20 run.log; \
+	  echo "equiv-final: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
+
 # Constraints and taps by sign-off before routing
 early: $(RUN)/place/gpm.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RUN)/place/gpm.def --out build/signoff-early
@@ -241,10 +261,13 @@ FINAL_CHECKS = \
   "$(PYTHON) scripts/check_depth.py $(RUN)/final/gpm.v" \
   "$(PYTHON) scripts/check_clock.py $(RUN)/final/clock.rpt --out $(RUN)/final/clock_check.txt" \
   "$(PYTHON) scripts/check_stages.py $(RUN)/final/timing.rpt --out $(RUN)/final/stage_check.txt" \
-  "$(MAKE) --no-print-directory check-fail-routed"
+  "$(MAKE) --no-print-directory check-fail-routed" \
+  "$(MAKE) --no-print-directory equiv-final"
 ifneq ($(wildcard sim.mk),)
 FINAL_CHECKS += "$(MAKE) --no-print-directory shift-sim NETLIST=$(RUN)/final/gpm.v" \
-  "$(MAKE) --no-print-directory reset-sim NETLIST=$(RUN)/final/gpm.v"
+  "$(MAKE) --no-print-directory reset-sim NETLIST=$(RUN)/final/gpm.v" \
+  "$(MAKE) --no-print-directory gate-sim" \
+  "$(MAKE) --no-print-directory gate-sim-fail"
 endif
 
 # Rebuild every result, run the sign-off command in full, then the own checks
@@ -291,6 +314,9 @@ bench-full:
 
 # Everything that CI runs, each step tried even after a failure
 CI_STEPS = model-test check-tests bench-full place equiv early check check-fail
+ifneq ($(wildcard sim.mk),)
+CI_STEPS += gate-sim gate-sim-fail
+endif
 
 ci:
 	@passed=0; failed=0; \
@@ -300,6 +326,37 @@ ci:
 	  else echo "ci: make $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Hand-off folder for chip integration, copied from the views and the final database
+HANDOFF ?= build/handoff
+HANDOFF_FILES = gpm.gds gpm.lef gpm_SS.lib gpm_FF.lib gpm.v gpm_SS.spef gpm_FF.spef gpm_func.sdc gpm_scan.sdc \
+  clones.rst
+READBACK_DIR ?= $(HANDOFF)
+READBACK_OUT ?= build/readback
+READBACK_CORNERS = SS FF
+
+.PHONY: handoff readback
+
+handoff: gds lef liberty sdc netlist spef
+	@echo "handoff: copying the views into $(HANDOFF)"
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(RUN)/final/gpm.gds $(RUN)/final/gpm.v $(RUN)/final/gpm_SS.spef $(RUN)/final/gpm_FF.spef \
+	  $(VIEWS)/gpm.lef $(VIEWS)/gpm_SS.lib $(VIEWS)/gpm_FF.lib $(VIEWS)/gpm_func.sdc $(VIEWS)/gpm_scan.sdc \
+	  runs/clones.rst $(HANDOFF)/
+	$(MAKE) --no-print-directory readback READBACK_DIR=$(HANDOFF)
+	$(PYTHON) scripts/manifest.py $(HANDOFF) $(HANDOFF_FILES) \
+	  --readback $(foreach corner,$(READBACK_CORNERS),$(READBACK_OUT)/readback_$(corner).log)
+
+# Read the abstract and each corner's timing model back into the timer, one run a corner
+readback:
+	@mkdir -p $(READBACK_OUT)
+	@for corner in $(READBACK_CORNERS); do \
+	  echo "readback: $(READBACK_DIR)/gpm.lef with $(READBACK_DIR)/gpm_$$corner.lib"; \
+	  RESULTS_DIR=$(READBACK_OUT) CORNER=$$corner LEF_VIEW=$(READBACK_DIR)/gpm.lef \
+	    LIBERTY_VIEW=$(READBACK_DIR)/gpm_$$corner.lib $(LAYOUT) flow/readback.tcl \
+	    > $(READBACK_OUT)/readback_$$corner.log 2>&1 || { tail -5 $(READBACK_OUT)/readback_$$corner.log; exit 1; }; \
+	  grep '^readback:' $(READBACK_OUT)/readback_$$corner.log; \
+	done
 
 clean:
 	rm -rf $(RUN)

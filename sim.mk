@@ -5,7 +5,7 @@ SIM_JOBS ?= 4
 NETLIST ?= $(RUN)/place/gpm.v
 SCAN_CHAINS ?= $(dir $(NETLIST))scan_chains.txt
 
-.PHONY: shift-sim reset-sim coverage mutants gatesim
+.PHONY: shift-sim reset-sim gate-sim gate-sim-fail coverage mutants gatesim
 
 # Shift a pattern through every scan chain of a placed or routed netlist
 shift-sim:
@@ -16,6 +16,17 @@ shift-sim:
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py --rtl $(RTL_FILES) --out $(SIM_OUT)/reset-rtl --command '$(SIM_RTL)'
 	$(PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --out $(SIM_OUT)/reset-netlist --command '$(SIM_NETLIST)'
+
+# Count the edges of every gated clock of the RTL through each bench run
+gate-sim:
+	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) --out build/gate-sim --command '$(SIM_RTL)'
+
+# The same check must refuse copies of the RTL with one clock gate held open
+gate-sim-fail:
+	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) --patch tests/cases/gating/prefix_gate_on.patch --expect-fail \
+	  --out build/gate-sim-fail/prefix_gate_on --command '$(SIM_RTL)'
+	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) --patch tests/cases/gating/stage_gate_on.patch --expect-fail \
+	  --out build/gate-sim-fail/stage_gate_on --command '$(SIM_RTL)'
 
 # Coverage and mutants of the testbench on the RTL
 coverage mutants:

@@ -297,8 +297,131 @@ acknowledge and the synchronized core busy flag, so it reads 1 from the
 accepted CU_SIZE write until its result has transferred. Every crossing is
 bounded by set_max_delay in the constraints.
 
-Every clock gate's enable includes its domain's reset, so that gated flops
-see the reset.
+Every clock gate's enable includes its domain's reset, so that every gated
+clock runs while the core logic is in reset.
+
+Hold margin
+~~~~~~~~~~~
+
+Every port path at FF in both modes, and every register-to-register path at
+FF in functional mode, keeps at least 10 ps of hold slack in the sign-off
+run. The prediction port abuts the motion compensation unit, and the chip
+times the four instances flat, where a block's hold reads a few ps worse than
+it does alone, so the block leaves that much in hand. Scan-mode paths between
+registers need only meet hold, because shift runs at 100 MHz from one clock.
+
+Clock gating
+~~~~~~~~~~~~
+
+The block has 50 clock gates, all on ``core_clk`` and all behind the clock
+gate wrapper. The hclk domain has none. A gate latches its enable while the
+clock is low, and its test pin is ``scan_en``, so every gated clock runs
+while you shift in scan mode.
+
+A gated clock must run only while its unit holds work or while the core
+logic is in reset. With the core reset released, a gated clock gives a rising
+edge exactly at the ``core_clk`` edges at which the enable in the table below
+is 1. No gated clock toggles while every accepted CU has delivered its
+result. While the core logic is in reset (see Core reset in
+doc/interface.rst), every gated clock runs with ``core_clk``.
+
+The last column gives the rising edges of each gated clock for one CU of S
+samples and N candidates at L lanes. The pair stage counts CUs from 0 after a
+core reset, and a CU's parity is the lowest bit of that count. In a run with
+no core reset after the first, each gated clock gives exactly the sum of its
+figures over the run's CUs, counted from the 5th ``core_clk`` edge after
+``core_rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 25 20 18
+
+   * - Gate
+     - Copies
+     - Open while, besides reset
+     - Clocks
+     - Edges per CU
+   * - ``u_region_path.u_front_end.u_difference_gate``
+     - 1
+     - A word is read or its chunks shift (``read_valid`` or ``advance``)
+     - Difference registers
+     - N x S / L
+   * - ``u_region_path.u_front_end.g_set[k].u_prefix_gate``, k from 0 to 9
+     - 10
+     - A chunk is valid (``chunk_valid``)
+     - Prefix or suffix registers of clone set k
+     - N x S / L
+   * - ``u_region_path.u_array.g_group[g].u_stage_gate``, g from 0 to 3
+     - 4
+     - A chunk is valid (``chunk_valid``)
+     - Select and first-chunk registers of the group's 16 split units, and
+       in group 0 the total's first-chunk flag
+     - N x S / L
+   * - ``u_region_path.u_array.g_group[g].u_sum_gate``
+     - 4
+     - The group's chunk is in the accumulate stage (``sum_valid[g]``)
+     - The group's 16 accumulators, and in group 0 the total
+     - N x S / L
+   * - ``u_result_path.u_writer.u_hold_gate``
+     - 1
+     - A candidate's sums are final (``acc_done``)
+     - Holding register
+     - N
+   * - ``u_result_path.u_pair.g_buffer[b].g_cand[c].u_sums_gate``, b from 0
+       to 1, c from 0 to 5
+     - 12
+     - A word of candidate c is captured into group buffer b
+     - Eight P0 sums of candidate c
+     - 4 if c < N, else 0
+   * - ``u_result_path.u_pair.g_buffer[b].g_cand[c].u_total_gate``
+     - 12
+     - Word 8c of a CU of parity b is captured
+     - T[c]
+     - 1 if c < N and the CU's parity is b, else 0
+   * - ``u_result_path.u_pair.u_select_gate``
+     - 1
+     - The sequencer is on the first half of a split
+     - Split selects
+     - 64
+   * - ``u_result_path.u_pair.u_split_gate``
+     - 1
+     - The select stage is on the first half of a split
+     - Partition sums of every candidate
+     - 64
+   * - ``u_result_path.u_pair.u_cost_gate``
+     - 1
+     - The unit stage is valid (``unit_valid``)
+     - 15 cost units
+     - 128
+   * - ``u_result_path.u_pair.u_level1_gate``
+     - 1
+     - The cost stage is valid (``cost_valid``)
+     - First level of the minimum tree
+     - 128
+   * - ``u_result_path.u_pair.u_level2_gate``
+     - 1
+     - The first tree level is valid (``level1_valid``)
+     - Second level of the minimum tree
+     - 128
+   * - ``u_result_path.u_pair.u_running_gate``
+     - 1
+     - The second tree level is valid (``level2_valid``)
+     - Running minimum
+     - 128
+
+These clocks are internal, and the top-level testbench works at the ports
+alone. Note that a gate of the region path that fails to stop changes no port,
+because every flop behind those gates is loaded again before its value is next
+used. The gate activity simulation (``make gate-sim``) checks this section
+instead. It repeats every testbench run on the RTL with a checker that counts
+the rising edges of all 50 gated clocks, and a run fails when a gated clock
+toggles while the block is idle, when a gated clock misses an edge inside a
+core reset, or when a count differs from the sum of the table's figures over
+the CUs written after the last core reset. A count may exceed that sum by one
+when ``core_rst_n`` rises within 100 ps of a ``core_clk`` edge.
+``make gate-sim-fail`` runs the same check on two copies of the RTL, one with a
+prefix gate and one with a stage gate held open, and passes only when the check
+fails in every run.
 
 Throughput
 ----------

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Clock gate activity simulation of the RTL of gpm, through every bench run."""
+
+import argparse
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+from reset_sim import rtl_sources
+from shift_sim import MACRO_MODELS, cell_models
+
+TESTBENCH = "tb/gpm_tb.sv"
+CHECKER = "tests/gating/gate_check.sv"
+VERDICT = re.compile(r"^GATE (PASS|FAIL)$")
+SHOWN_FAILURES = 5
+
+
+def patched_copy(sources, patch, folder):
+    """Copy the listed sources into folder and apply the patch there."""
+    if folder.exists():
+        shutil.rmtree(folder)
+    copies = []
+    for source in sources:
+        copy = folder / source
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(source, copy)
+        copies.append(str(copy))
+    command = ["patch", "-p1", "--batch", "--forward", "-d", str(folder), "-i", str(Path(patch).resolve())]
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0:
+        raise SystemExit(f"GATE FAIL: {patch} does not apply to the RTL")
+    return copies
+
+
+def simulate(command, log_path):
+    """Run one simulation and return its exit status, both verdicts, the failure lines and the summary."""
+    bench = None
+    gate = None
+    failures = []
+    summary = []
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            log.write(line)
+            line = line.rstrip("\n")
+            if line == "BENCH PASS" and bench is None:
+                bench = "PASS"
+            elif line.startswith("BENCH FAIL"):
+                bench = "FAIL"
+            verdict = VERDICT.match(line)
+            if verdict:
+                gate = verdict.group(1)
+            elif line.startswith("GATE FAIL"):
+                failures.append(line)
+            elif line.startswith("gate:"):
+                summary.append(line)
+        status = process.wait()
+    return status, bench, gate, failures, summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl", default="rtl/files.f", help="file list of the RTL")
+    parser.add_argument("--runs", default="tb/runs.txt", help="plusargs of the bench runs, one run a line")
+    parser.add_argument("--cases", default="tests/cases", help="folder of the case files that the bench reads")
+    parser.add_argument("--command", required=True,
+                        help="simulator command with {top}, {files} and {args} to fill in")
+    parser.add_argument("--out", default="build/gate-sim", help="folder for the file list, models and logs")
+    parser.add_argument("--patch", help="patch to apply to a copy of the RTL before the runs")
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="pass only if the gate check fails in every run")
+    parser.add_argument("--stdcell", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/verilog/stdcell"))
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    # copy and patch the RTL where asked
+    design = rtl_sources(args.rtl)
+    if args.patch:
+        design = patched_copy(design, args.patch, out / "copy")
+        print(f"gate: {args.patch} applied to a copy in {out / 'copy'}")
+
+    # write the file list
+    files = cell_models(args.stdcell, out / "models") + MACRO_MODELS + design + [TESTBENCH, CHECKER]
+    file_list = out / "files.f"
+    file_list.write_text("\n".join(files) + "\n")
+    runs = [line.strip() for line in Path(args.runs).read_text().splitlines() if line.strip()]
+    print(f"gate: {len(design)} design files, {len(runs)} runs from {args.runs}")
+    if not runs:
+        print(f"GATE FAIL: no runs in {args.runs}")
+        return 1
+
+    # run the bench once for each line of the run list
+    passed = 0
+    refused = 0
+    for number, run in enumerate(runs, 1):
+        plusargs = shlex.split(run) + [f"+case_dir={args.cases}"]
+        command = args.command.format(top="gpm_tb", files=shlex.quote(str(file_list)),
+                                      args=" ".join(shlex.quote(word) for word in plusargs))
+        name = re.sub(r"[^\w.-]+", "_", run.replace("+", "")).strip("_")
+        log_path = out / f"{number:02d}_{name}.log"
+        print(f"gate: run {number} of {len(runs)}: {run}", flush=True)
+        status, bench, gate, failures, summary = simulate(command, log_path)
+        failures.sort(key=lambda line: "expected" not in line)
+        for line in summary + failures[:SHOWN_FAILURES]:
+            print(f"  {line}")
+        if len(failures) > SHOWN_FAILURES:
+            print(f"  ... {len(failures) - SHOWN_FAILURES} more failures in {log_path}")
+
+        # judge the run
+        ran = gate is not None and bench is not None
+        if gate == "FAIL":
+            refused += 1
+        if ran and status == 0 and bench == "PASS" and gate == "PASS":
+            passed += 1
+            print(f"gate: run {number} passed")
+        elif not ran:
+            print(f"gate: run {number} gave no {'gate verdict' if gate is None else 'bench verdict'}, "
+                  f"simulation exit {status}, see {log_path}")
+        else:
+            print(f"gate: run {number} failed: simulation exit {status}, bench {bench}, gate {gate}, see {log_path}")
+
+    # sum up
+    if args.expect_fail:
+        design_name = args.patch or args.rtl
+        if refused == len(runs):
+            print(f"GATE PASS: the check refused {design_name} in all {len(runs)} runs")
+            return 0
+        print(f"GATE FAIL: the check refused {design_name} in only {refused} of {len(runs)} runs")
+        return 1
+    if passed == len(runs):
+        print(f"GATE PASS: {passed} runs")
+        return 0
+    print(f"GATE FAIL: {len(runs) - passed} of {len(runs)} runs failed")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
