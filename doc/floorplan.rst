@@ -260,8 +260,8 @@ Right after stitching, ``scan_en`` gets a tree of its own in place of whatever b
 on it. A BUFx12f stands at the port, on the north edge, and drives four quadrant BUFx12f. Each quadrant
 buffer drives four region BUFx12f, and each region buffer up to 32 leaf BUFx4f, each of which drives at most
 24 SE pins of scan flops and clock gates. Every level is cut by place, at the median of the wider side, from
-the pins below it, and each buffer starts at the middle of its pins before legalization. The tree's nets are
-kept from later repair. ``scan_en`` changes between shift and capture at the shift rate, so scan mode times it
+the pins below it, and each buffer starts at the middle of its pins before legalization. The tree's buffers
+and nets are kept from later repair, which sees a constant in functional mode and would shrink them. ``scan_en`` changes between shift and capture at the shift rate, so scan mode times it
 as an input against ``core_clk`` with the same budget as the other inputs.
 
 Checking the floorplan

@@ -191,8 +191,9 @@ proc drive_group {name master loads} {
 
 # Distribute scan_en from a buffer at its port through a planned tree
 # Each level is cut by place from the loads below it, so every leaf drives a
-# compact group of scan flops and clock gates, and the tree's nets are kept
-# from later repair.
+# compact group of scan flops and clock gates. The tree's buffers and nets are
+# kept from later repair, which in functional mode sees a constant and would
+# shrink them.
 proc build_scan_enable_tree {} {
   global scan_enable_levels
   set block [ord::get_db_block]
@@ -255,5 +256,12 @@ proc build_scan_enable_tree {} {
   $buffer setLocation [$pin_box xMin] $y
   $buffer setPlacementStatus PLACED
   $net setDoNotTouch 1
+
+  # Keep every buffer of the tree at its size
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
   puts "scan: scan_en reaches $pins pins through [llength $points] top buffers"
 }
