@@ -18,6 +18,8 @@ R02   a031340    placement     -1.2      -1.2     -5.4      -        -     33,24
 R03   6143660    placement     +33.8     0        +12.1     -        -     33,418   5,372   clones.rst
 R04   708d263    sign-off      +35.5     0        +9.3      0        0     40,016   6,664   r04_first_full_pass.rst
 R05   22c6639    sign-off      +36.5     0        +4.7      0        0     40,631   6,737   r05_freeze.rst
+R06   08a0de7    sign-off      +41.9     0        +13.4     0        0     42,432   6,889   r06_closure.rst
+R07   3796bc4    sign-off      +32.8     0        +14.0     0        0     42,567   6,917   r07_release.rst
 ===== ========== ============= ========= ======== ========= ======== ===== ======== ======= ========================
 
 Cells and area are the synthesized netlist's for the placement runs and

@@ -1,0 +1,730 @@
+Hosur-GPM integration
+=====================
+
+gpm is the geometric partition mode search array of the encoder, built as one flat ASAP7 hard macro with
+ten SRAM macros. The chip places four instances, one for each mode-decision pipeline, and each instance abuts
+the motion compensation unit that feeds it along its west edge. What the block does at its ports is given in
+the Hosur-GPM interface, and its function in the Hosur-GPM specification.
+
+Every table names the run and commit that it comes from. The figures of this edition come from run R07 at
+commit 3796bc4, the release run of gpm 1.0, whose record is R07: release 1.0.
+
+Outline
+-------
+
+.. table:: Outline (run R07, commit 3796bc4)
+
+   ==============  ========================================================
+   Figure          Value
+   ==============  ========================================================
+   Die             224.64 x 153.36 um, origin at its south-west corner
+   Core            220.32 x 149.04 um, from (2.16, 2.16)
+   Keep-out        30.00 x 30.00 um, x 194.64 to 224.64, y 123.36 to 153.36
+   Standard cells  42,567 placed, 6,917 um2
+   SRAM macros     10, 10,135 um2
+   ==============  ========================================================
+
+The die adds a margin of 2.16 um on each side of the core. The four sample-bank columns stand along the west
+side, the two result banks along the east edge, and the north-east corner is kept free for the chip's sensor.
+Floorplan, power grid and clocking gives the floorplan and its reasons in its sections Outline and Macros.
+
+Origin and orientation
+----------------------
+
+The origin of gpm is the south-west corner of its die. The LEF view has no origin offset and declares no
+symmetry.
+
+You must place every instance in orientation R0 (N). Each other orientation breaks one of the fixed edges:
+
+* MX (FS) keeps the streams on the west edge, but it reverses the order of the west pins and moves the
+  keep-out to the south-east corner, where the sensor is not.
+* MY (FN) and R180 (S) put the stream pins on the east edge, away from the motion compensation unit.
+* R90 and R270 put the stream pins on the north or south edge and turn the M9 supply straps across the
+  vertical direction of M9.
+
+Place each origin at a multiple of 2.16 um from the chip's origin in x and in y. That step is the least
+common multiple of the row height (0.27 um), the site width (0.054 um), the M4 and M5 track pitch
+(0.048 um) and the M8 and M9 pitch (0.08 um). With the chip's tracks laid out from its origin with the
+platform's offsets, as the block's are, the block's rows then stay on the chip's rows and its pins on the
+chip's tracks.
+
+Keep-out
+~~~~~~~~
+
+The 30 x 30 um square at the north-east corner of the die, whose position the outline table gives, is
+reserved for the chip's thermal and voltage sensor. The block has no cells, rows or M1 to M7 shapes in it,
+vias included. Only its M9 supply straps cross the corner.
+
+In the keep-out you may place the sensor's cells and wire them on M1 to M7 with the vias between those
+layers. You must not draw on M9 there, because the block's straps occupy it, and you should keep V7, M8 and
+V8 free as well, so that nothing of the chip's meets the straps from below.
+
+The abstract leaves the corner open on M1 to M7, because the block's own routing blockages there are taken
+out before it is written. A placer still keeps out of the whole outline of a block, so you place the sensor
+as a fixed instance inside the corner.
+
+Pins
+----
+
+Every signal pin is a rectangle 0.024 um wide and 0.084 um deep at the edge of the die, on M4 on the west
+edge and on M5 on the south and north edges. The east edge has no pins. Extents are measured along the edge
+from the south-west corner, and each run of pins gives its pin count in parentheses.
+
+.. table:: Signal pins (run R07, commit 3796bc4)
+
+   =================  =====  =====  ====  =============================================
+   Ports              Edge   Layer  Pins  Extent along the edge, um (pins)
+   =================  =====  =====  ====  =============================================
+   Source stream      west   M4     82    y 76.704 to 147.288 (82)
+   Prediction stream  west   M4     82    y 4.128 to 76.632 (82)
+   Result             south  M5     35    x 122.400 to 125.688 (35)
+   AHB-Lite           south  M5     94    x 2.016 to 5.496 (37), 92.160 to 102.264 (57)
+   hclk               south  M5     1     x 101.568 to 101.592 (1)
+   hresetn            south  M5     1     x 100.992 to 101.016 (1)
+   core_clk           south  M5     1     x 102.912 to 102.936 (1)
+   core_rst_n         south  M5     1     x 104.544 to 104.568 (1)
+   scan_in            north  M5     16    x 2.016 to 3.096 (12), 192.288 to 192.600 (4)
+   scan_out           north  M5     16    x 108.384 to 110.520 (16)
+   test_mode          north  M5     1     x 103.968 to 103.992 (1)
+   scan_en            north  M5     1     x 144.480 to 144.504 (1)
+   =================  =====  =====  ====  =============================================
+
+The first run of AHB-Lite pins, at the south-west corner, holds the inputs that the slave accepts and ignores
+(``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]`` and ``hwdata[31:4]``). They reach no logic, so you may
+drive them from the bus or tie them.
+
+West edge
+~~~~~~~~~
+
+The motion compensation unit abuts the west edge, so each of its pins must meet the block's pin of the same
+name at the same y, on M4. The prediction stream takes the south half of the edge and the source stream the
+north half, and both cross the abutment. The order below is the one that the pin placer chose, not the bit
+order.
+
+.. table:: Pins on the west edge from south to north (run R07, commit 3796bc4)
+
+   =====  =======  =============
+   Order  y (um)   Port
+   =====  =======  =============
+   1      4.140    pred_data[10]
+   2      4.236    pred_data[54]
+   3      4.332    pred_data[15]
+   4      6.636    pred_data[58]
+   5      7.884    pred_data[7]
+   6      8.268    pred_data[55]
+   7      8.364    pred_data[23]
+   8      8.652    pred_data[31]
+   9      9.324    pred_valid
+   10     9.420    pred_data[19]
+   11     9.516    pred_data[72]
+   12     9.612    pred_data[39]
+   13     10.092   pred_data[28]
+   14     10.380   pred_data[75]
+   15     10.476   pred_data[65]
+   16     10.572   pred_data[79]
+   17     10.668   pred_data[14]
+   18     10.764   pred_data[59]
+   19     10.860   pred_data[22]
+   20     11.340   pred_data[25]
+   21     11.436   pred_data[77]
+   22     12.108   pred_data[57]
+   23     12.204   pred_data[40]
+   24     12.972   pred_data[48]
+   25     13.260   pred_data[16]
+   26     13.452   pred_data[70]
+   27     13.548   pred_data[64]
+   28     13.644   pred_data[12]
+   29     13.932   pred_data[29]
+   30     14.028   pred_data[69]
+   31     14.124   pred_data[43]
+   32     14.220   pred_data[13]
+   33     14.316   pred_data[2]
+   34     14.412   pred_data[11]
+   35     14.604   pred_data[18]
+   36     14.700   pred_data[17]
+   37     14.796   pred_data[9]
+   38     15.276   pred_data[20]
+   39     15.372   pred_data[4]
+   40     15.852   pred_data[66]
+   41     15.948   pred_data[61]
+   42     16.524   pred_data[60]
+   43     16.620   pred_data[51]
+   44     16.812   pred_data[44]
+   45     16.908   pred_data[63]
+   46     17.004   pred_data[3]
+   47     17.100   pred_data[74]
+   48     17.196   pred_data[21]
+   49     17.292   pred_data[34]
+   50     17.388   pred_data[37]
+   51     17.484   pred_data[27]
+   52     17.772   pred_data[32]
+   53     18.252   pred_data[6]
+   54     18.636   pred_data[26]
+   55     18.732   pred_data[1]
+   56     18.828   pred_data[41]
+   57     18.924   pred_data[52]
+   58     19.020   pred_data[56]
+   59     19.116   pred_data[24]
+   60     19.980   pred_data[5]
+   61     21.036   pred_data[78]
+   62     22.188   pred_data[33]
+   63     26.508   pred_data[42]
+   64     34.092   pred_data[49]
+   65     35.244   pred_data[67]
+   66     35.532   pred_data[62]
+   67     35.628   pred_data[0]
+   68     37.644   pred_data[73]
+   69     43.500   pred_ready
+   70     54.732   pred_data[76]
+   71     56.172   pred_data[36]
+   72     62.220   pred_data[53]
+   73     63.372   pred_data[68]
+   74     69.036   pred_data[46]
+   75     69.516   pred_data[71]
+   76     76.044   pred_data[8]
+   77     76.140   pred_data[50]
+   78     76.236   pred_data[47]
+   79     76.332   pred_data[45]
+   80     76.428   pred_data[38]
+   81     76.524   pred_data[35]
+   82     76.620   pred_data[30]
+   83     76.716   src_ready
+   84     76.812   src_valid
+   85     77.580   src_data[77]
+   86     78.636   src_data[68]
+   87     84.972   src_data[62]
+   88     85.356   src_data[74]
+   89     85.644   src_data[58]
+   90     85.932   src_data[64]
+   91     86.028   src_data[76]
+   92     86.220   src_data[53]
+   93     87.180   src_data[52]
+   94     87.276   src_data[51]
+   95     88.044   src_data[49]
+   96     88.524   src_data[72]
+   97     96.204   src_data[73]
+   98     96.300   src_data[50]
+   99     96.972   src_data[65]
+   100    97.836   src_data[48]
+   101    97.932   src_data[56]
+   102    98.028   src_data[67]
+   103    98.124   src_data[61]
+   104    98.316   src_data[55]
+   105    99.372   src_data[79]
+   106    100.044  src_data[71]
+   107    100.236  src_data[60]
+   108    100.332  src_data[70]
+   109    100.716  src_data[63]
+   110    100.812  src_data[54]
+   111    101.100  src_data[57]
+   112    102.444  src_data[59]
+   113    103.404  src_data[66]
+   114    104.076  src_data[78]
+   115    121.452  src_data[25]
+   116    121.932  src_data[47]
+   117    122.700  src_data[44]
+   118    122.796  src_data[24]
+   119    124.812  src_data[39]
+   120    125.196  src_data[1]
+   121    125.676  src_data[42]
+   122    125.772  src_data[69]
+   123    126.636  src_data[13]
+   124    126.732  src_data[38]
+   125    127.212  src_data[75]
+   126    127.500  src_data[21]
+   127    127.788  src_data[17]
+   128    127.884  src_data[32]
+   129    128.268  src_data[19]
+   130    128.364  src_data[30]
+   131    128.652  src_data[28]
+   132    128.844  src_data[45]
+   133    129.036  src_data[46]
+   134    129.420  src_data[40]
+   135    130.572  src_data[29]
+   136    130.668  src_data[3]
+   137    130.764  src_data[5]
+   138    131.052  src_data[2]
+   139    132.204  src_data[15]
+   140    132.588  src_data[41]
+   141    132.684  src_data[8]
+   142    133.644  src_data[0]
+   143    133.740  src_data[9]
+   144    134.220  src_data[12]
+   145    134.316  src_data[35]
+   146    134.604  src_data[4]
+   147    135.180  src_data[10]
+   148    135.660  src_data[43]
+   149    135.948  src_data[6]
+   150    136.140  src_data[20]
+   151    136.236  src_data[18]
+   152    136.524  src_data[11]
+   153    136.620  src_data[23]
+   154    136.908  src_data[26]
+   155    137.100  src_data[16]
+   156    137.196  src_data[37]
+   157    137.484  src_data[14]
+   158    139.020  src_data[34]
+   159    139.116  src_data[31]
+   160    139.692  src_data[33]
+   161    140.076  src_data[27]
+   162    140.652  src_data[7]
+   163    146.316  src_data[22]
+   164    147.276  src_data[36]
+   =====  =======  =============
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+The supply pins are the M9 straps of the block's grid. They run from south to north over the core, VDD and
+VSS alternate every 1.76 um, and the westernmost strap is VDD.
+
+.. table:: Supply pins (run R07, commit 3796bc4)
+
+   ===  =====  ======  ==========  ==========  ===================  ==================  =================================================================
+   Net  Layer  Straps  Width (um)  Pitch (um)  First centre x (um)  Last centre x (um)  y, um (straps)
+   ===  =====  ======  ==========  ==========  ===================  ==================  =================================================================
+   VDD  M9     63      0.76        3.52        3.16                 221.40              2.151 to 151.209 (63)
+   VSS  M9     62      0.76        3.52        4.92                 219.64              2.120 to 151.240 (52), 2.151 to 151.209 (8), 2.151 to 151.240 (2)
+   ===  =====  ======  ==========  ==========  ===================  ==================  =================================================================
+
+The straps end just over 2.1 um inside the die outline, so no supply reaches the block's edges. Join the chip's
+grid to every strap of each net from above, through V9 from the Pad layer. The block has no M8 straps. M8
+holds only the pads of its via stacks, and the M1 and M2 rails tie the M9 straps together sideways.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% static drop per rail at SS for the block and the chip grid together, because the two drops add
+at the block's cells. The block's share is its own drop with every M9 strap held at the ideal supply along its
+whole length, which is how sign-off analysed it, at the power of the workload run below. What remains is the
+budget of the chip grid from the supply to the straps of each instance.
+
+.. table:: Static drop at SS (run R07, commit 3796bc4)
+
+   ====  ==========  ==========  ==============  ==========  =====================
+   Rail  Supply (V)  Power (mW)  Block drop, mV  Limit, mV   Left for the chip, mV
+   ====  ==========  ==========  ==============  ==========  =====================
+   VDD   0.63        73.3        2.86 (0.45%)    18.90 (3%)  16.04 (2.55%)
+   VSS   0.63        73.3        3.26 (0.52%)    18.90 (3%)  15.64 (2.48%)
+   ====  ==========  ==========  ==============  ==========  =====================
+
+A chip grid that reaches each strap at fewer points leaves part of the strap's own resistance in the path,
+and that drop counts against the chip's share.
+
+Block power
+~~~~~~~~~~~
+
+Sign-off computed the power on the testbench's workload run (four back-to-back 64x64 CUs, then eight 8x8
+CUs, each with six candidates) in functional mode at SS. Its activity comes from a simulation without cell
+delays, so glitch power is left out. The SRAM figure is the typical power of the macros' Liberty views plus
+the power that the specification states for them (4 mW for each fakeram_256x128 and fakeram7_64x256, and
+2 mW for each fakeram7_256x32), so it and the drop above are estimates. The four instances draw four times
+the total.
+
+.. table:: Power on the workload run, func mode, SS, 14,159 ns (run R07, commit 3796bc4)
+
+   =====================================  =====  =====
+   Group                                  mW     Share
+   =====================================  =====  =====
+   Clock tree                             3.15   4.3%
+   Registers                              6.38   8.7%
+   Logic                                  3.39   4.6%
+   SRAMs                                  60.34  82.4%
+   SRAMs, of which typical Liberty power  28.34
+   SRAMs, of which stated power           32.00
+   Total                                  73.26  100%
+   =====================================  =====  =====
+
+Routing over the block
+----------------------
+
+The block uses M1 to M7 for its cells and wiring, M8 for the pads of its supply stacks and M9 for its supply
+straps.
+
+===================  ===============================================  ==========================================
+Layers               Over the block                                   Over the keep-out
+===================  ===============================================  ==========================================
+M1 to M7, V1 to V6   not for the chip, they carry the block's wiring  free for the sensor's cells and wiring
+V7, M8, V8           not for the chip, they carry the stack pads      keep free, below the block's straps
+M9                   the block's supply pins only                     the block's supply pins only
+V9, Pad              free, and the layers that join the supply pins   free
+===================  ===============================================  ==========================================
+
+Sign-off's routing check found no net of the block above M7 and no supply above M9 in run R07.
+
+Clocks
+------
+
+``core_clk`` enters at the middle of the south edge and ``hclk`` just west of it, as the pin table gives.
+One tree reaches every core register and the clock pins of the ten SRAMs, and a small tree behind the test
+clock mux clocks the AHB-Lite registers. The two clocks are asynchronous and every crossing is synchronized
+inside the block, so the chip needs no phase relation between them.
+
+The clock report of the final database gives the earliest and latest clock arrival at the registers and SRAM
+clock pins of each clock, with the 5% derates counted. It does not single out the port registers, which lie
+within these ranges.
+
+.. table:: Clock arrival at the registers and SRAM clock pins (run R07, commit 3796bc4)
+
+   ========  ====  ======  =============  ===========  ===========
+   Clock     Mode  Corner  Earliest (ps)  Latest (ps)  Spread (ps)
+   ========  ====  ======  =============  ===========  ===========
+   core_clk  func  SS      180.3          236.7        56.4
+   core_clk  func  FF      106.0          142.2        36.2
+   core_clk  scan  SS      180.3          236.7        56.4
+   core_clk  scan  FF      106.0          142.2        36.2
+   hclk      func  SS      74.2           90.8         16.6
+   hclk      func  FF      43.8           53.3         9.5
+   ========  ====  ======  =============  ===========  ===========
+
+Balancing the chip's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's port registers. The chip's tree must
+therefore clock the registers on the far side of each interface when the block's port registers see the
+edge, that is at the arrival at the block's clock pin plus the block's insertion delay. The timing models
+carry that insertion delay as minimum and maximum clock tree paths of ``core_clk`` and ``hclk``, and a tree
+builder that reads them balances to them.
+
+.. table:: Clocks in the timing models, at 20 ps input slew (run R07, commit 3796bc4)
+
+   ========  ======  ==================  ==================  ===================
+   Clock     Corner  Insertion min (ps)  Insertion max (ps)  Minimum period (ps)
+   ========  ======  ==================  ==================  ===================
+   core_clk  SS      171.8               206.4               972.0
+   hclk      SS      74.7                81.5                492.5
+   core_clk  FF      105.6               129.0               655.2
+   hclk      FF      45.7                49.8                249.3
+   ========  ======  ==================  ==================  ===================
+
+Any skew between the chip's registers and the block's port registers comes out of the port margins below.
+The hold margins at FF are the smallest, so a chip register that sees the clock early is the case to check.
+
+Test clock mux
+~~~~~~~~~~~~~~
+
+The AHB-Lite registers are clocked through a test clock mux inside the block (``u_hclk_mux.u_mux``). With
+``test_mode`` at 0 it passes ``hclk``, and with ``test_mode`` at 1 it passes ``core_clk``, so that every flop
+shifts on one clock. In scan mode ``hclk`` is only a data input of the mux, timed against ``core_clk`` like
+any other input, and you should keep it still during shift. The block needs no clock mux of the chip's.
+
+Port timing
+-----------
+
+Budgets
+~~~~~~~
+
+A budget is the external delay at a port against its clock edge, counted from the mean clock arrival at the
+block's port registers. An input budget says how late the data may arrive after the edge, and an output
+budget how much of the cycle the chip may use after the block's output. Every minimum is 0 ns. Every input is
+driven by a BUFx4_ASAP7_75t_R and every output sees 5 fF. These are the specification's limits, and they do
+not change from run to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 14 17 17
+
+   * - Interface
+     - Ports
+     - Clock
+     - Functional mode, in and out (ns)
+     - Scan mode, in and out (ns)
+   * - Source stream
+     - ``src_valid``, ``src_ready``, ``src_data``
+     - ``core_clk``
+     - 0.5
+     - 2.0
+   * - Prediction stream
+     - ``pred_valid``, ``pred_ready``, ``pred_data``
+     - ``core_clk``
+     - 0.4
+     - 2.0
+   * - Result
+     - ``res_valid``, ``res_ready``, ``res_split``, ``res_pair``, ``res_cost``
+     - ``core_clk``
+     - 0.45
+     - 2.0
+   * - AHB-Lite
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hmastlock``,
+       ``hready``, ``hwdata``, ``hrdata``, ``hreadyout``, ``hresp``, ``hresetn``
+     - ``hclk``, and ``core_clk`` in scan mode
+     - 1.0
+     - 2.0
+   * - Scan chains
+     - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 0.5
+     - 2.0
+   * - Core reset
+     - ``core_rst_n``
+     - none
+     - 1.0 to each reset synchronizer
+     - 2.0
+   * - Bus clock in scan mode
+     - ``hclk``
+     - ``core_clk``
+     - clock
+     - 2.0
+   * - Test controls
+     - ``test_mode``, ``scan_en``
+     - static
+     - not timed
+     - not timed
+
+In functional mode ``core_rst_n`` reaches only the two reset synchronizers. Each path is bounded by 1.0 ns
+without clock latency and has no removal check, because the release is synchronized inside the block. In scan
+mode the synchronizers pass the pin straight through and it is timed like any other input. Both modes hold
+``test_mode`` and ``scan_en`` by case analysis, so the paths from these pins are not timed.
+
+Margins
+~~~~~~~
+
+The margins are the worst slack, per endpoint, of the paths that start or end at an interface's ports in
+sign-off's timing reports, with the budget as the external delay. A setup margin is how much later than its
+budget the chip's side may be. A hold margin is how far before the edge the chip's data may change, through
+clock skew for instance. None of these worst paths starts or ends at an SRAM.
+
+.. table:: Port margins in func mode, in ps (run R07, commit 3796bc4)
+
+   =================  ===  ============  ========  ========  =======  =======
+   Interface          Dir  Budget (ns)   Setup SS  Setup FF  Hold SS  Hold FF
+   =================  ===  ============  ========  ========  =======  =======
+   Source stream      in   0.5           +142.1    +297.6    +73.7    +21.6
+   Source stream      out  0.5           +170.6    +326.3    +188.1   +94.5
+   Prediction stream  in   0.4           +185.7    +378.6    +52.1    +21.6
+   Prediction stream  out  0.4           +195.6    +369.8    +241.4   +118.2
+   Result             in   0.45          +166.9    +333.4    +41.3    +14.7
+   Result             out  0.45          +155.3    +320.7    +135.3   +63.5
+   AHB-Lite           in   1             +530.3    +759.0    +72.4    +27.4
+   AHB-Lite           out  1             +775.1    +881.3    +130.3   +58.2
+   Scan chains        in   0.5           +231.1    +340.9    +53.4    +21.1
+   Scan chains        out  0.5           +203.4    +343.3    +143.2   +67.3
+   Core reset         in   not budgeted  +816.9    +907.3    none     none
+   =================  ===  ============  ========  ========  =======  =======
+
+.. table:: Port margins in scan mode, in ps (run R07, commit 3796bc4)
+
+   =================  ===  ===========  ========  ========  =======  =======
+   Interface          Dir  Budget (ns)  Setup SS  Setup FF  Hold SS  Hold FF
+   =================  ===  ===========  ========  ========  =======  =======
+   Source stream      in   2            +7750.0   +7863.7   +73.7    +21.6
+   Source stream      out  2            +5709.8   +5834.9   +210.1   +102.8
+   Prediction stream  in   2            +7585.8   +7778.6   +52.2    +21.6
+   Prediction stream  out  2            +5566.9   +5757.4   +241.4   +118.2
+   Result             in   2            +7636.5   +7797.7   +41.3    +14.7
+   Result             out  2            +5576.6   +5758.3   +135.3   +63.5
+   AHB-Lite           in   2            +7513.0   +7749.3   +53.0    +14.0
+   AHB-Lite           out  2            +7773.2   +7879.8   +130.6   +60.5
+   Scan chains        in   2            +7731.1   +7840.9   +53.4    +21.1
+   Scan chains        out  2            +7703.4   +7843.3   +143.1   +67.4
+   Core reset         in   2            +5566.9   +5757.4   +61.2    +20.1
+   =================  ===  ===========  ========  ========  =======  =======
+
+The core reset has no hold figure in functional mode because its removal check is dropped there. Setup in
+scan mode is large because shift runs at 100 MHz.
+
+``scan_en`` enters a BUFx12f at its pin and reaches the 9,744 SE pins of the scan flops and clock gates
+through a tree of four levels. In run R07 it took 388 ps from the port to the latest SE pin at SS on
+sign-off's parasitics, with at most 307 ps of slew.
+
+Timing models
+~~~~~~~~~~~~~
+
+The Liberty views model functional mode, ``gpm_SS.lib`` at SS (0.63 V, 100 C) and ``gpm_FF.lib`` at FF
+(0.77 V, 0 C). Each contains:
+
+* a setup and a hold check on every timed input against its clock, and on ``core_rst_n`` against both
+  clocks
+* clock-to-output arcs on every output, which include the block's clock insertion
+* a minimum period and a minimum pulse width on ``core_clk`` and ``hclk``
+* the insertion delay of each clock, as minimum and maximum clock tree paths
+
+.. table:: Arcs of the timing models (run R07, commit 3796bc4)
+
+   ======  ============  ===========  ===============  ==============  ===========
+   Corner  Setup checks  Hold checks  Clock to output  Minimum period  Pulse width
+   ======  ============  ===========  ===============  ==============  ===========
+   SS      205           205          172              2               2
+   FF      205           205          172              2               2
+   ======  ============  ===========  ===============  ==============  ===========
+
+These inputs have no arcs (run R07, commit 3796bc4): hburst[2:0], hmastlock, hprot[3:0], htrans[0], hwdata[31:4], scan_en, test_mode.
+They are the inputs that the slave ignores and the two test controls.
+
+The views were written from the functional constraints without ``set_driving_cell``, so that the chip's own
+drivers count once, and each corner was written by a timer run of its own, so that neither takes its
+clock-to-output delays from the other. There is no view of scan mode. Time shift at the chip level against
+the scan budgets above.
+
+The SRAM macros have Liberty views at the typical corner only (0.7 V, 25 C), which the block's timing derates
+by 10% on both sides at SS and FF. Every figure of a path through an SRAM is therefore an estimate. The port
+paths do not pass through an SRAM, but some of the block's internal paths do.
+
+Resets
+------
+
+Both resets are active low. ``core_rst_n`` may be asserted and released without reference to either clock,
+and you must hold it low for at least one ``hclk`` period (2 ns) with both clocks running. ``hresetn`` is
+asserted and released synchronously to ``hclk``, as the AMBA bus reset is. It must change between 0 and
+1.0 ns after an ``hclk`` edge, the budget of the bus inputs, and it acts at the first ``hclk`` edge at which
+it is sampled low. No port accepts a transfer while the logic behind
+it is in reset. The Hosur-GPM interface gives every edge count in full in its section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Reset alone
+     - Core domain
+     - Bus domain
+     - First access after it ends
+   * - ``core_rst_n``
+     - In reset from the 2nd ``core_clk`` edge after the fall to the 4th after the rise. Queued
+       descriptors, CUs in flight and waiting results are dropped. ``src_ready``, ``pred_ready`` and
+       ``res_valid`` are 0 throughout.
+     - The ``hclk`` copy of the reset is asserted from the 2nd ``hclk`` edge after the fall to the 4th after
+       the rise. It clears the held descriptor, STATUS.core_up reads 0 and CU_SIZE writes get ERROR. MODE,
+       ID and every other access are unchanged.
+     - The first CU_SIZE write that can be accepted is checked at the 5th ``hclk`` edge after the rise. Both
+       streams restart at a CU boundary, with the first beat of a CU written after the reset.
+   * - ``hresetn``
+     - Unchanged. A CU_SIZE write answered OKAY before the reset is delivered exactly once, and queued CUs
+       finish and deliver their results.
+     - From the first edge that samples it low, ``hreadyout`` is 1, ``hresp`` is 0, a transfer in progress
+       is abandoned and none is served. MODE returns to 6.
+     - A transfer whose address phase is in the first ``hclk`` cycle after the rise is served.
+
+In scan mode both reset synchronizers pass ``core_rst_n`` straight through to the logic.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are static controls, and both must be 0 in functional mode. In scan mode
+``test_mode`` is 1, the bus domain runs on ``core_clk``, the reset pins reach the logic directly, and
+``scan_en`` at 1 shifts. Shift runs at 100 MHz on ``core_clk``.
+
+Every flop but those of the two reset synchronizers is on one of 16 chains, and the SRAMs are outside them.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and a buffer drives ``scan_out[i]`` from the chain's last
+flop. The scan flops have only an inverted output, so the data inverts at every flop. A chain of even length
+therefore passes the data through unchanged and one of odd length inverts it, and a bit reaches
+``scan_out[i]`` after exactly as many shift cycles as the chain has flops. No chain ends on the first stage
+of a synchronizer.
+
+.. table:: Scan chains, shift simulation SHIFT PASS (run R07, commit 3796bc4)
+
+   =====  =====  ========================  ==============  ===============  ================
+   Chain  Flops  scan_out against scan_in  scan_in x (um)  scan_out x (um)  Shift simulation
+   =====  =====  ========================  ==============  ===============  ================
+   0      606    not inverting             192.588         108.684          passed, 256 bits
+   1      606    not inverting             2.796           110.316          passed, 256 bits
+   2      606    not inverting             2.700           109.068          passed, 256 bits
+   3      606    not inverting             2.604           108.588          passed, 256 bits
+   4      606    not inverting             2.508           108.780          passed, 256 bits
+   5      606    not inverting             2.412           108.876          passed, 256 bits
+   6      606    not inverting             2.316           108.972          passed, 256 bits
+   7      606    not inverting             2.220           109.740          passed, 256 bits
+   8      606    not inverting             2.124           109.932          passed, 256 bits
+   9      606    not inverting             2.028           110.508          passed, 256 bits
+   10     606    not inverting             192.492         108.396          passed, 256 bits
+   11     606    not inverting             192.396         109.164          passed, 256 bits
+   12     606    not inverting             192.300         109.356          passed, 256 bits
+   13     606    not inverting             3.084           109.452          passed, 256 bits
+   14     605    inverting                 2.988           108.492          passed, 257 bits
+   15     605    inverting                 2.892           110.124          passed, 257 bits
+   =====  =====  ========================  ==============  ===============  ================
+
+The path from ``scan_en`` to the scan-enable pins is not timed in either mode, so give it time to settle
+before the first shift edge and before capture. Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not
+one of the timed modes.
+
+The shift simulation (``scripts/shift_sim.py``) ran the final netlist of the hand-off with the kit's cell
+models and the project's SRAM models, without delays, with ``test_mode`` and ``scan_en`` at 1 and every
+functional input held still. It flushed zeros through every chain and then shifted the longest chain's length
+plus 256 random bits into all 16 chains at once, at 10 ns a cycle. A chain passes when its ``scan_out``
+follows its ``scan_in`` after exactly its length in cycles, with the polarity that its length gives and no
+unknown bit. The simulation does not check capture, delays or the settling of ``scan_en``, and no test
+patterns have been generated for the block.
+
+Hand-off views
+--------------
+
+``make handoff`` builds ``build/handoff`` from the final database. Each view comes from its own rule
+(``gds``, ``lef``, ``liberty``, ``sdc``, ``netlist`` and ``spef``), a stage is rebuilt only when the content
+of its inputs has changed, and the files are then copied into one folder. The target then reads the abstract
+and both timing models back into the timer and writes ``MANIFEST.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - File
+     - Contents
+     - Checked by
+   * - ``gpm.gds``
+     - The layout, streamed from the final DEF with KLayout and the platform's layer map, with the standard
+       cells as instances. The SRAMs have no layout in the kit and stay empty, so their layouts must be
+       merged at the chip.
+     - Sign-off: the GDS against the database, DRC on a sample of windows, and LVS by tracing the metal to
+       the cells' pins, since the kit has no LVS deck. Sign-off's report records the checksum of the GDS
+       that it judged, which you can compare with the manifest.
+   * - ``gpm.lef``
+     - The abstract, written by the router from the final database
+     - The read-back only
+   * - ``gpm_SS.lib``, ``gpm_FF.lib``
+     - The timing models, one timer run a corner, from the functional constraints without
+       ``set_driving_cell`` and the final parasitics
+     - The read-back only
+   * - ``gpm.v``
+     - The final netlist, without fill, decap and tap cells
+     - The shift and reset simulations. Sign-off's equivalence proof and gate-level simulations ran on its
+       own export of the same DEF.
+   * - ``gpm_SS.spef``, ``gpm_FF.spef``
+     - The parasitics of the final database, extracted with the kit's rules. The kit has one set of rules,
+       so the two files are the same.
+     - Not checked. Sign-off extracts the DEF itself.
+   * - ``gpm_func.sdc``, ``gpm_scan.sdc``
+     - The constraints of each mode as the timer holds them on the final database, with propagated clocks
+       and each port delay referred to the clock pin of one port register
+     - Not checked. Sign-off reads the source constraints.
+   * - ``clones.rst``
+     - A copy of the clone record (Clone sets)
+     - Not checked
+   * - ``MANIFEST.txt``
+     - The name, size and sha256 of every file above, the commit and whether the working tree held
+       changes, and the read-back line of each corner
+     - Written last, and only when every file is present and not empty
+
+``make readback`` reads the views in ``READBACK_DIR`` (the hand-off folder by default), one timer run a
+corner: the technology and cell LEFs, ``gpm.lef``, the corner's cell Liberty and ``gpm_CORNER.lib``. It
+builds a top with one gpm whose pins are ports of the same names, links it and counts the model's arcs. It
+fails on a view that is missing or empty, a LEF without the macro gpm, a Liberty without the cell gpm in the
+library ``gpm_CORNER``, pins that differ between the two views, or a model without setup or clock-to-output
+arcs. For run R07 it printed:
+
+.. code-block:: text
+
+   readback: SS gpm.lef gpm 224.64 x 153.36 um, 331 signal and 2 supply pins; gpm_SS.lib gpm 331 pins, the same names; 586 arcs (205 setup, 205 hold, 172 clock to output, 2 period, 2 pulse width)
+   readback: FF gpm.lef gpm 224.64 x 153.36 um, 331 signal and 2 supply pins; gpm_FF.lib gpm 331 pins, the same names; 586 arcs (205 setup, 205 hold, 172 clock to output, 2 period, 2 pulse width)
+
+These were not checked:
+
+* the LEF against the GDS
+* the timing models against flat timing of a chip that holds the block's netlist and parasitics
+* the SPEF against sign-off's own extraction, and the written SDC files against the source constraints
+* the GDS with the SRAM layouts merged, and DRC outside the windows that sign-off sampled
+* the hand-off netlist by a register-paired proof, which was undecided (see the README)
+
+Figures of a later run
+----------------------
+
+Every table of this guide that names a run is printed from ``build/gpm`` and ``build/signoff-full`` by::
+
+   python3 scripts/integration_figures.py --run R07 --commit 3796bc4
+
+The script refuses a sign-off run that did not judge the DEF of the build. After a new run, print the tables
+with that run's name and commit and put them in place of these. The read-back lines come from the manifest of
+the new hand-off, and the routing check from sign-off's report. The rules, layers and budgets in the text do
+not depend on the run.
