@@ -523,3 +523,18 @@ stage to GDS and the full sign-off run. From then on an RTL change needs a
 reason from a report, a review row or a failing test, and each change is
 recorded in runs/ with that reason. The outline was fixed at the same point
 (doc/floorplan.rst, section Outline).
+
+One change has been made since freeze, for the register-paired proof of the
+final netlist (``make equiv-final``). On release 1.0's final netlist that
+proof ended undecided (exit 2), because eight bits of the front end's
+position registers had no partner in the netlist. Synthesis had removed them:
+``position_log_w`` of position sets 9 and 25 and ``position_log_h`` of sets 0
+and 18. Those sets serve splits 18, 19, 50 and 51 (angleIdx 8 and 24, gx = 0)
+and splits 0, 1, 36 and 37 (angleIdx 0 and 16, gy = 0). The bias of the
+weight derivation has no width term when gx = 0 and no height term when
+gy = 0, so the size bias of these splits is the same at every width or height. The mask generator now reads the width only
+where gx is not 0 and the height only where gy is not 0. The function is
+unchanged, and release 1.0's final netlist proves equal to the changed RTL
+register by register. Synthesis of the changed RTL gives a different netlist,
+which release 1.1 lays out. The figures before and after are in the clone
+record (runs/clones.rst, section Position sets after freeze).

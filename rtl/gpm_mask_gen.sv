@@ -19,12 +19,20 @@ module gpm_mask_gen
   localparam int COLUMN_STEP = (STEP_X > 0) ? 2 * STEP_X * LANES : -2 * STEP_X * LANES;
   localparam logic [16*BIAS_BITS-1:0] BIAS = bias_table(SPLIT);
 
+  logic [1:0]                  bias_log_w;
+  logic [1:0]                  bias_log_h;
   logic signed [BIAS_BITS-1:0] bias;
   logic signed [BIAS_BITS-1:0] level;
   logic signed [BIAS_BITS-1:0] run;
 
   // Look up the size term
-  assign bias = BIAS[BIAS_BITS*{log_w, log_h} +: BIAS_BITS];
+  // A split with no x step has the same bias at every width, and one with no
+  // y step the same at every height, so that size is read as 0. Synthesis
+  // removes the position registers behind such a read, and the
+  // register-paired proof of the final netlist needs them unread here too.
+  assign bias_log_w = (STEP_X == 0) ? 2'b00 : log_w;
+  assign bias_log_h = (STEP_Y == 0) ? 2'b00 : log_h;
+  assign bias = BIAS[BIAS_BITS*{bias_log_w, bias_log_h} +: BIAS_BITS];
 
   // Add the row and column terms
   assign level = BIAS_BITS'(int'(bias) + ROW_STEP * int'(row) - COLUMN_STEP * int'(column));

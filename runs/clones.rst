@@ -129,3 +129,49 @@ routing is still to be measured. Synthesis sizes every path to its own
 estimate of the layout, so the placed slack of a group moves by some 40 ps
 between netlists that differ elsewhere. The margin of 30 ps in every group
 therefore rests on this netlist and placement.
+
+Position sets after freeze
+--------------------------
+
+Eight bits of the position sets never reached a netlist: ``position_log_w``
+of sets 9 and 25 (bits 19:18 and 51:50) and ``position_log_h`` of sets 0 and
+18 (bits 1:0 and 37:36). Sets 9 and 25 serve splits 18, 19, 50 and 51, whose
+angleIdx of 8 or 24 gives an x step of 0. Sets 0 and 18 serve splits 0, 1, 36
+and 37, whose angleIdx of 0 or 16 gives a y step of 0. The bias table of such a
+split holds one value for every width, or for every height, so synthesis
+removed these registers as unused. The RTL still read them, and the
+register-paired proof of release 1.0's final netlist (``make equiv-final``)
+ended undecided (exit 2) because they had no partner in the netlist.
+
+The mask generator now reads the width as 0 where the x step is 0, and the
+height as 0 where the y step is 0. The registers are then unread in the RTL as
+well, and the proof takes them as unused, like the row registers of sets 0 and
+18 and the column registers of sets 9 and 25, whose terms have always folded
+to 0. All figures below come from ``make synth`` and ``make equiv-final`` on
+the RTL of commit 3796bc4 (before) and on the changed RTL (after), both
+proving the final netlist of run R07.
+
+================================= ================== ==================
+Figure                            Before             After
+================================= ================== ==================
+Synthesized cells                 33,418             33,968
+Flops                             9,702              9,702
+Standard-cell area (um2)          5,372.2            5,419.5
+SLVT share of cells               6.0%               7.3%
+Synthesis estimate, spare (ps)    0                  3
+Paired proof of R07's netlist     exit 2 after 55 s  exit 0 after 17 s
+================================= ================== ==================
+
+Synthesis of the changed RTL keeps and removes exactly the same registers,
+but it maps and sizes the logic differently throughout the design. There are
+550 more cells, mostly OR2 (235 more), inverters (207 more) and two-input NOR
+and XOR gates, with 100 fewer AND2. Of the flops, 441 LVT and SLVT ones became
+RVT. The latest path of the estimate moved from the core reset synchronizer to
+the pair stage. The netlist therefore no longer matches release 1.0's cell for
+cell, although its function does.
+
+The changed RTL has been through the testbench, coverage, mutants and the
+gate activity simulation, not through placement, routing or sign-off. Release
+1.0's database stays built from the frozen RTL, and the proof above ties it
+to the changed RTL. A rebuild from the changed RTL gives a new netlist whose
+layout, timing and clone loads are still to be measured.
