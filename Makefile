@@ -249,6 +249,40 @@ check-fail-routed:
 	! $(PYTHON) scripts/check_stages.py $(RUN)/check-fail/timing.rpt
 	@echo "check-fail-routed: both checks refused the spoiled reports"
 
+# Hold cells of the final design by the paths they serve, against the next release's count
+# The final database is read as it stands, so that no stage is rebuilt for the report.
+HOLD_CELL_LIMIT ?= 3000
+HOLD_INPUTS = $(RUN)/final/gpm.odb $(RUN)/final/gpm_SS.spef $(RUN)/final/gpm_FF.spef
+
+.PHONY: hold-cells
+hold-cells:
+	@for file in $(HOLD_INPUTS); do test -s $$file || { echo "hold-cells: $$file is missing"; exit 1; }; done
+	@echo "hold-cells: tracing the hold cells of $(RUN)/final/gpm.odb"
+	rm -f $(RUN)/final/hold_cells.tsv $(RUN)/final/hold_cells.txt
+	RESULTS_DIR=$(RUN)/final INPUT_DB=$(RUN)/final/gpm.odb SPEF_SS=$(RUN)/final/gpm_SS.spef \
+	  SPEF_FF=$(RUN)/final/gpm_FF.spef $(SCENES) \
+	  $(LAYOUT) flow/hold_report.tcl > $(RUN)/final/hold_cells.log 2>&1 \
+	  || (tail -20 $(RUN)/final/hold_cells.log; exit 1)
+	@grep '^hold_cells:' $(RUN)/final/hold_cells.log
+	$(PYTHON) scripts/hold_cells.py $(RUN)/final/hold_cells.tsv --database $(RUN)/final/gpm.odb \
+	  --limit $(HOLD_CELL_LIMIT) --out $(RUN)/final/hold_cells.txt
+
+# Clock arrival at registers, clock gates and SRAMs of the final design, by clock and scene
+.PHONY: clock-spread
+clock-spread:
+	@for file in $(HOLD_INPUTS); do test -s $$file || { echo "clock-spread: $$file is missing"; exit 1; }; done
+	RESULTS_DIR=$(RUN)/final INPUT_DB=$(RUN)/final/gpm.odb SPEF_SS=$(RUN)/final/gpm_SS.spef \
+	  SPEF_FF=$(RUN)/final/gpm_FF.spef $(SCENES) \
+	  $(LAYOUT) flow/clock_spread.tcl > $(RUN)/final/clock_spread.log 2>&1 \
+	  || (tail -20 $(RUN)/final/clock_spread.log; exit 1)
+	@cat $(RUN)/final/clock_spread.txt
+
+# Outline and pins of the abstract against an earlier release's
+.PHONY: compare-abstract
+compare-abstract: $(VIEWS)/gpm.lef
+	@test -s "$(REFERENCE_LEF)" || { echo "compare-abstract: give REFERENCE_LEF, the abstract to compare with"; exit 1; }
+	$(PYTHON) scripts/compare_abstract.py $(REFERENCE_LEF) $(VIEWS)/gpm.lef
+
 # Testbench, design and lock checks
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
