@@ -128,7 +128,7 @@ $(RUN)/final/gpm.odb: $(RUN)/final/key
 	RESULTS_DIR=$(RUN)/final INPUT_DB=$(RUN)/eco/gpm.odb $(SCENES) \
 	  $(LAYOUT) flow/final.tcl > $(RUN)/final/final.log 2>&1 \
 	  || (tail -20 $(RUN)/final/final.log; exit 1)
-	cp $(RUN)/place/scan_chains.txt $(RUN)/final/scan_chains.txt
+	cp $(RUN)/clock/scan_chains.txt $(RUN)/final/scan_chains.txt
 	@grep -E '^(clock|timing):' $(RUN)/final/final.log
 
 # Hand-off views, each written from the final database in a session of its own

@@ -42,6 +42,10 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
+# Stitch the chains again along the tree
+source flow/scan.tcl
+restitch_scan_chains $results/scan_chains.txt
+
 # Find the register leaf buffers of a tree that no clock gate feeds
 proc free_leaf_buffers {root_net} {
   set leaves {}
