@@ -78,9 +78,12 @@ proc free_leaf_buffers {root_net} {
   return $leaves
 }
 
-# Hang each SRAM on the register tree
-# Each macro gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer, so that it sits at the registers' level.
+# Hang each SRAM on the register tree, one level early
+# Each macro gets a buffer of its own beside its clock pin. It is fed from the
+# net one tree level above the nearest leaf buffer, so that the SRAM clock
+# arrives about one buffer delay before the registers' clock. The SRAM models
+# ask 50 ps of hold on every write and address pin, which at the registers'
+# level took about 1,300 hold cells, while their setup has over 150 ps to spare.
 set count 0
 foreach {inst root_net} $macro_clocks {
   set pin [$inst findITerm clk]
@@ -98,14 +101,23 @@ foreach {inst root_net} $macro_clocks {
   if {$best eq ""} {
     error "no register leaf buffer for [$inst getName]"
   }
-  $pin connect [[$best findITerm A] getNet]
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_levels_early} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "no tree buffer above [$best getName] for [$inst getName]"
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  $pin connect $feed
   set box [$inst getBBox]
   set outward [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -2.0 : 2.0}]
   set location [list [expr {$pin_x / double($dbu) + $outward}] [expr {$pin_y / double($dbu)}]]
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/clk] -location $location \
     -buffer_name clkbuf_macro_$count -net_name clknet_macro_$count
   incr count
-  puts [format "clock: %s beside %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "clock: %s on %s, %d level(s) above %s, %.1f um away" [$inst getName] [$feed getName] \
+    $macro_clock_levels_early [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Read the modes again behind the tree, for the port budgets

@@ -102,6 +102,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_levels_early 1
 set clock_mux_cell u_hclk_mux.u_mux
 set clock_wire_layer 5
 set clock_wire_neighbours {4 6}
