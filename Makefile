@@ -63,7 +63,8 @@ $(RUN)/floorplan/gpm.odb: $(RUN)/floorplan/key
 
 # Place globally, stitch the chains, repair, legalize and time
 $(RUN)/place/key: $(RUN)/floorplan/gpm.odb FORCE
-	@$(STAGE_KEY) $@ $(RUN)/floorplan/key $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan.tcl flow/report.tcl
+	@$(STAGE_KEY) $@ $(RUN)/floorplan/key $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan.tcl \
+	  flow/spares.tcl flow/report.tcl
 
 $(RUN)/place/gpm.odb: $(RUN)/place/key
 	@echo "place: global placement, scan chains, repair"

@@ -170,17 +170,21 @@ Wire values              M5 from the extraction rules, 19.0 ohm/um and 0.227 fF/
                          neighbours at least spacing on both sides, in place of the
                          platform's estimate of 51 ohm/um for the lower layers
 SRAM clock pins          taken off the net before the tree is built, then each is driven by
-                         its own BUFx12f beside the pin, fed from the net that feeds the
-                         nearest register leaf buffer
+                         its own BUFx12f beside the pin, fed from the net one level above
+                         the one that feeds the nearest register leaf buffer
 Clock gates              ``gpm_clock_gate`` (ICGx1) in the RTL, test enable on ``scan_en``;
                          the tree balances the gated branches against the free ones
 =======================  ==================================================================
 
 Left to itself the tree builder puts the macros on a tree of their own, clocked well before the registers,
-which costs hold cells on every SRAM input and read time on every SRAM output. A buffer on a register leaf
-net does not serve either, because the SRAM clock pin loads 25 fF and a BUFx4 there came 70 ps late. The
-macro's own buffer, fed from the level above the register leaves, puts the SRAM clock within the spread of
-the register clocks.
+which costs hold cells on every SRAM input. A buffer on a register leaf net does not serve either, because
+the SRAM clock pin loads 25 fF and a BUFx4 there came 70 ps late. Each macro therefore has its own buffer,
+and it is hung one tree level early on purpose. The SRAM models ask 50 ps of hold on every write data,
+address and enable pin at every corner, while those paths have over 150 ps of setup to spare. With the
+buffer fed from the net of the register leaf buffers, the SRAM clock arrived with the latest register clocks
+and about 1,300 hold cells sat on SRAM inputs (run R07). One level up, the SRAM clock arrives one buffer delay
+(about 30 ps at SS) before the registers' clock. The SRAM read paths gain that time, and the hold cells on SRAM
+inputs fall to about 550 (run R08).
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from
 the mean clock arrival at the registers. Setup is then repaired at SS, and hold at every scene: functional and
@@ -256,6 +260,17 @@ its east half, from ``scan_in[i]`` to a buffer that replaces the tie cell of ``s
 ends on the first flop of a synchronizer. SDFH has only QN, so the data inverts at every flop. Each chain's
 length and order are written to ``build/gpm/place/scan_chains.txt``.
 
+The clock stage stitches the chains again once the tree stands, because a shift hop between two clock gates
+is timed for hold across the derated tree below their common buffer. With the chains in strips, 40% of the
+hops crossed a clock gate and most of those needed a hold cell. The stage traces the chains, groups the scan
+flops by leaf buffer and the leaf clusters by clock gate, and fills the chains again with whole clusters,
+gate by gate from west to east, keeping the lengths of the strips. A cluster is split only where a chain
+ends. Each chain takes its clusters on a short path from ``scan_in[i]`` to ``scan_out[i]``, and the flops of
+each cluster likewise, so the ports stay where they are. The rule on synchronizers still holds, and the
+``scan_out`` buffer moves beside the new last flop. The final order is written to
+``build/gpm/clock/scan_chains.txt``, which the final stage and the shift simulation read. In run R08 98.5% of
+the hops stay within one clock gate and 96.1% within one leaf buffer, for 3% more hop wire.
+
 Right after stitching, ``scan_en`` gets a tree of its own in place of whatever buffers global placement put
 on it. A BUFx12f stands at the port, on the north edge, and drives four quadrant BUFx12f. Each quadrant
 buffer drives four region BUFx12f, and each region buffer up to 32 leaf BUFx4f, each of which drives at most
@@ -263,6 +278,60 @@ buffer drives four region BUFx12f, and each region buffer up to 32 leaf BUFx4f, 
 the pins below it, and each buffer starts at the middle of its pins before legalization. The tree's buffers
 and nets are kept from later repair, which sees a constant in functional mode and would shrink them. ``scan_en`` changes between shift and capture at the shift rate, so scan mode times it
 as an input against ``core_clk`` with the same budget as the other inputs.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a late logic fix can be made by changing metal only. They stand in 24
+groups of 11 cells, and every group holds one of each kind that a small fix tends to need. All are RVT, the
+flavor of four in five of the design's cells, in the x1 to x4 sizes that synthesis may use:
+
+====================  =====  ==============================
+Cell                  Count  Inputs tied to
+====================  =====  ==============================
+INVx2                 2      TIELO
+BUFx4                 1      TIELO
+NAND2x1               1      TIEHI
+NOR2x1                1      TIELO
+AOI22x1               1      TIEHI
+OAI22x1               1      TIELO
+XOR2x2                1      TIELO
+DFFHQNx1              1      TIELO, on D and CLK
+TIEHIx1, TIELOx1      1 each
+====================  =====  ==============================
+
+A group is 4.54 um long and lies in one row. The 24 groups take 264 cells and 29.4 um2, which is 0.6% of the
+42,567 placed cells of run R07 and 0.4% of their area. A fix that uses a group can also take its TIEHI or
+TIELO for a constant.
+
+The groups start on a grid of 6 by 4 over the core, 36.72 um apart in x and 37.26 um in y. On an open core
+every point would then lie within 26.2 um of a group, half the diagonal of a grid cell. Each group takes the
+free stretch of row nearest its grid point that holds the whole group, so the groups that fall on a bank column
+stand in the west margin, the difference gap or the prediction channel, and those in dense logic move by up to
+15 um. The placement log measures the result on a 1 um grid over every row: no row site lies farther than
+33.0 um from a group. A wire of that length on M5 adds about 7 fF.
+
+``flow/spares.tcl`` places the groups in the placement stage, in the gaps that legalization left, and locks
+them there. The scan flops have been swapped in and stitched by then, so the spare flops stay plain DFFHQN on
+no chain. Global placement is thus that of the design without spares, and the tree builder made 434 buffers
+against 455 in run R07. In a trial that placed the groups before global placement instead, the registers moved
+enough that it made 654, and the skew of ``core_clk`` at SS rose from 56 to 76 ps. The cells, their tie cells
+and the tie nets are do-not-touch, because repair would otherwise remove or resize logic that drives nothing.
+Every output is left open. Instances are named ``spare_<group>_<cell>`` (for example ``spare_07_NAND2x1`` and
+``spare_07_INVx2_1``) and the tie nets ``spare_<group>_high`` and ``spare_<group>_low``. The placement log
+lists the place of each group.
+
+The clock pin of a spare flop is tied low with its data. To use the flop, you disconnect CLK from the tie net
+and connect it to the leaf net of the nearest ``core_clk`` register. On the first routed database with spares,
+that register's clock pin lay 6.9 um from the spare flop on average and 30.9 um at most, on leaves of 10 to 32
+sinks. The flop adds its pin (0.47 fF) and that wire to the leaf, and the timing run of the fix must show the
+skew that this costs. The flop stays off the scan chains, so the fix leaves it unscanned.
+
+Wiring the spare flops to the tree from the start would have cost little power. At TT each would take
+0.61 fJ a cycle inside the cell with its data held low, and its pin and about 7 um of wire (2.1 fF) would take
+another 1.0 uW at 1 GHz. That is about 1.6 uW a flop and 40 uW for all 24, or 0.05% of the 73.3 mW that run
+R07 drew on its workload. The clock pins are tied off all the same, so that the tree stays as it would be
+without spares and no timing run has to deal with 24 registers that do nothing.
 
 Checking the floorplan
 ----------------------
@@ -286,7 +355,8 @@ Figure                 Target
 ``macro_m9_straps``    two or more M9 straps of each net over every macro
 ``scan_chains``        16 chains from ``scan_in`` to ``scan_out``
 ``chain_lengths``      balanced to one flop
-``flops_on_chains``    every flop but the reset synchronizers', once
+``flops_on_chains``    every flop but the reset synchronizers' and the spares, once
+``spare_flops``        every spare flop plain and on no chain
 ``chain_ends``         no chain ends on a synchronizer's first stage
 ``signal_layers``      signals and clocks on M7 at most
 =====================  =================================================================

@@ -28,6 +28,11 @@ The die adds a margin of 2.16 um on each side of the core. The four sample-bank 
 side, the two result banks along the east edge, and the north-east corner is kept free for the chip's sensor.
 Floorplan, power grid and clocking gives the floorplan and its reasons in its sections Outline and Macros.
 
+The block carries 24 groups of spare cells for metal-only fixes, spread over the rows so that no row site lies
+more than 33.0 um from a group, with every input tied to the group's own TIEHI or TIELO and every output open.
+You find them in the netlist and the DEF by their names, ``spare_00_*`` to ``spare_23_*``, and their spare
+flops are on no scan chain (Floorplan, power grid and clocking, section Spare cells).
+
 Origin and orientation
 ----------------------
 
@@ -606,7 +611,8 @@ Test
 ``test_mode`` is 1, the bus domain runs on ``core_clk``, the reset pins reach the logic directly, and
 ``scan_en`` at 1 shifts. Shift runs at 100 MHz on ``core_clk``.
 
-Every flop but those of the two reset synchronizers is on one of 16 chains, and the SRAMs are outside them.
+Every flop but those of the two reset synchronizers and the 24 spare flops is on one of 16 chains, and the SRAMs
+are outside them.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and a buffer drives ``scan_out[i]`` from the chain's last
 flop. The scan flops have only an inverted output, so the data inverts at every flop. A chain of even length
 therefore passes the data through unchanged and one of odd length inverts it, and a bit reaches

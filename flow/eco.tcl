@@ -32,11 +32,13 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Legalize only the new and resized cells
 set changed 0
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   } else {
     incr changed
@@ -44,10 +46,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new or resized"
 detailed_placement -max_displacement $max_displacement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Route what changed, then fill again

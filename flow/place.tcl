@@ -25,6 +25,10 @@ foreach bterm [$block getBTerms] {
 }
 
 detailed_placement -max_displacement $max_displacement
+
+# Place the spare cells in the gaps that legalization left
+source flow/spares.tcl
+place_spare_cells
 check_placement -verbose
 
 # Check the supplies

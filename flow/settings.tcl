@@ -97,6 +97,22 @@ set place_density 0.62
 set place_seed 1
 set max_displacement 40
 
+# Spare cells
+# Masters and counts of one group, and the grid of groups over the core
+set spare_cells {
+  INVx2_ASAP7_75t_R 2
+  BUFx4_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 1
+  NOR2x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  XOR2x2_ASAP7_75t_R 1
+  DFFHQNx1_ASAP7_75t_R 1
+}
+set spare_columns 6
+set spare_rows 4
+set spare_prefix spare
+
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

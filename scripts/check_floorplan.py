@@ -443,15 +443,22 @@ def check_chains(design, settings, failures):
     flops = {name for name, component in design.components.items() if component["master"].startswith(SEQUENTIAL)}
     excluded = {name for name in flops if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern)
                                               for pattern in settings["scan_excluded"])}
+    spares = {name for name in flops if name.startswith(settings["spare_prefix"] + "_")}
     chained = [name for chain in chains for name in chain]
-    missing = flops - excluded - set(chained)
+    missing = flops - excluded - spares - set(chained)
     doubled = len(chained) - len(set(chained))
     wrong = set(chained) & excluded
-    failures.figure("flops_on_chains", f"{len(set(chained))} of {len(flops)}, {len(excluded)} excluded",
+    failures.figure("flops_on_chains", f"{len(set(chained))} of {len(flops)}, {len(excluded)} excluded, {len(spares)} spare",
                     not missing and not doubled and not wrong,
                     "all but the reset synchronizers, once each")
-    plain = [name for name in flops - excluded if not design.components[name]["master"].startswith("SDF")]
+    plain = [name for name in flops - excluded - spares if not design.components[name]["master"].startswith("SDF")]
     failures.figure("scan_flops", f"{len(plain)} plain flops outside the synchronizers", not plain, "none")
+
+    # Keep the spare flops plain and off every chain
+    wrong_spares = sorted(name for name in spares
+                          if name in chained or design.components[name]["master"].startswith("SDF"))
+    failures.figure("spare_flops", f"{len(spares)} spare flops, {len(wrong_spares)} scan or chained",
+                    bool(spares) and not wrong_spares, "plain flops on no chain")
     bad_ends = [chain[-1] for chain in chains if chain and any(
         fnmatch.fnmatchcase(chain[-1].replace("\\", ""), pattern) for pattern in settings["sync_first_stages"])]
     failures.figure("chain_ends", "ok" if not bad_ends else " ".join(bad_ends), not bad_ends,
