@@ -297,7 +297,9 @@ FINAL_CHECKS = \
   "$(PYTHON) scripts/check_clock.py $(RUN)/final/clock.rpt --out $(RUN)/final/clock_check.txt" \
   "$(PYTHON) scripts/check_stages.py $(RUN)/final/timing.rpt --out $(RUN)/final/stage_check.txt" \
   "$(MAKE) --no-print-directory check-fail-routed" \
-  "$(MAKE) --no-print-directory equiv-final"
+  "$(MAKE) --no-print-directory equiv-final" \
+  "$(MAKE) --no-print-directory hold-cells" \
+  "$(MAKE) --no-print-directory clock-spread"
 ifneq ($(wildcard sim.mk),)
 FINAL_CHECKS += "$(MAKE) --no-print-directory shift-sim NETLIST=$(RUN)/final/gpm.v" \
   "$(MAKE) --no-print-directory reset-sim NETLIST=$(RUN)/final/gpm.v" \
