@@ -51,7 +51,8 @@ $(RUN)/synth/gpm.v: $(RUN)/synth/key
 # Size the core, place macros, pins, taps and the power grid, and swap in the scan flops
 $(RUN)/floorplan/key: $(RUN)/synth/gpm.v FORCE
 	@$(STAGE_KEY) $@ $(RUN)/synth/gpm.v $(RUN)/synth/cells.json $(LAYOUT_SCRIPTS) \
-	  flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl scripts/floorplan_size.py scripts/flow_settings.py
+	  flow/floorplan.tcl flow/pin_map.tcl flow/pdn.tcl flow/scan.tcl scripts/floorplan_size.py \
+	  scripts/flow_settings.py
 
 $(RUN)/floorplan/gpm.odb: $(RUN)/floorplan/key
 	@echo "floorplan: sizing the core"
@@ -282,7 +283,9 @@ clock-spread:
 .PHONY: compare-abstract
 compare-abstract: $(VIEWS)/gpm.lef
 	@test -s "$(REFERENCE_LEF)" || { echo "compare-abstract: give REFERENCE_LEF, the abstract to compare with"; exit 1; }
-	$(PYTHON) scripts/compare_abstract.py $(REFERENCE_LEF) $(VIEWS)/gpm.lef
+	@test -s "$(REFERENCE_DEF)" || { echo "compare-abstract: give REFERENCE_DEF, the final DEF of the same release"; exit 1; }
+	$(PYTHON) scripts/compare_abstract.py $(REFERENCE_LEF) $(VIEWS)/gpm.lef \
+	  --def $(REFERENCE_DEF) $(RUN)/final/gpm.def --macros $(MACRO_MASTERS)
 
 # Testbench, design and lock checks
 bench:

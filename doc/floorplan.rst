@@ -105,6 +105,12 @@ AHB-Lite ports, ``hclk``, ``hresetn``           south   west half, to 10 um befo
 ``scan_out``
 ==============================================  ======  ======================================
 
+Release 1.0 placed the pins by these sides with the pin placer, which orders them within a side by the
+netlist. Since then the pins are fixed. ``flow/pin_map.tcl`` places every signal pin where release 1.0's
+abstract has it, on the same layer and with the same shape, and ``scripts/pin_map.py`` writes that file from
+an abstract. ``make compare-abstract`` holds a new abstract's outline and pins, and the macros' places in the
+DEF, against an earlier release's and fails on any difference.
+
 Keep-out
 --------
 

@@ -155,24 +155,11 @@ cut_rows -endcap_master $tap_cell -halo_width_x $row_halo -halo_width_y $row_hal
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $row_halo -halo_width_y $row_halo
 
-# Place the pins by side
-set middle_x [expr {$die_width / 2}]
-set middle_y [expr {$die_height / 2}]
-set_io_pin_constraint -region left:$middle_y-$die_height \
-  -pin_names [get_ports {src_valid src_ready src_data*}]
-set_io_pin_constraint -region left:0-$middle_y \
-  -pin_names [get_ports {pred_valid pred_ready pred_data*}]
-set_io_pin_constraint -region bottom:[expr {$middle_x + 10}]-$die_width \
-  -pin_names [get_ports {res_*}]
-set_io_pin_constraint -region bottom:0-[expr {$middle_x - 10}] \
-  -pin_names [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*
-                         hrdata* hreadyout hresp hclk hresetn}]
-set_io_pin_constraint -region bottom:[expr {$middle_x - 10}]-[expr {$middle_x + 10}] \
-  -pin_names [get_ports {core_clk core_rst_n}]
-set_io_pin_constraint -region top:0-[expr {$keepout_left - $pin_corner_avoidance}] \
-  -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
-  -corner_avoidance $pin_corner_avoidance
+# Place the pins where release 1.0 put them
+# The pins are part of the abstract that the chip is built with, so they are
+# fixed from release 1.0's abstract (by side: streams west, results and
+# AHB-Lite south, scan north) rather than placed again for each netlist.
+source flow/pin_map.tcl
 
 # Build the power grid
 source flow/pdn.tcl

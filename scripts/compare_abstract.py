@@ -2,6 +2,7 @@
 """Outline and pins of two abstracts of gpm."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -51,6 +52,26 @@ def read_abstract(path):
     return macro
 
 
+def read_macros(path, masters):
+    """Place and orientation of every component whose master is one of the macros."""
+    text = Path(path).read_text()
+    start = text.find("\nCOMPONENTS")
+    end = text.find("END COMPONENTS")
+    if start < 0 or end < 0:
+        sys.exit(f"compare_abstract: {path} has no COMPONENTS section")
+    places = {}
+    for entry in text[start:end].split(";"):
+        words = entry.split()
+        if len(words) >= 3 and words[0] == "-" and words[2] in masters:
+            match = re.search(r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+            if not match:
+                sys.exit(f"compare_abstract: {path}: macro {words[1]} is not placed")
+            places[words[1]] = (words[2],) + match.groups()[1:]
+    if not places:
+        sys.exit(f"compare_abstract: {path} holds none of the macros {sorted(masters)}")
+    return places
+
+
 def area(boxes):
     return sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
 
@@ -59,6 +80,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="abstract of the earlier release")
     parser.add_argument("candidate", help="abstract to hold against it")
+    parser.add_argument("--def", nargs=2, dest="defs", metavar=("REFERENCE", "CANDIDATE"),
+                        help="DEF files of both, whose macro places are compared too")
+    parser.add_argument("--macros", nargs="+", default=["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],
+                        help="masters of the macros")
     args = parser.parse_args()
 
     # Read both abstracts
@@ -86,6 +111,15 @@ def main():
         if sorted(old["shapes"]) != sorted(new["shapes"]):
             differences.append(f"pin {name}: shapes {sorted(old['shapes'])} against {sorted(new['shapes'])}")
 
+    # Compare the macros' places and orientations
+    if args.defs:
+        old_macros = read_macros(args.defs[0], set(args.macros))
+        new_macros = read_macros(args.defs[1], set(args.macros))
+        print(f"compare_abstract: {len(old_macros)} macros in {args.defs[0]}, {len(new_macros)} in {args.defs[1]}")
+        for name in sorted(set(old_macros) | set(new_macros)):
+            if old_macros.get(name) != new_macros.get(name):
+                differences.append(f"macro {name}: {old_macros.get(name)} against {new_macros.get(name)}")
+
     # Report the obstructions, which follow the layout and may change
     for layer in sorted(set(reference["obstructions"]) | set(candidate["obstructions"])):
         old = reference["obstructions"].get(layer, [])
@@ -98,7 +132,8 @@ def main():
     if differences:
         print(f"compare_abstract: FAIL {len(differences)} differences in outline or pins")
         return 1
-    print(f"compare_abstract: PASS outline {candidate['size']} and {len(candidate['pins'])} pins unchanged")
+    macros = " and the macros" if args.defs else ""
+    print(f"compare_abstract: PASS outline {candidate['size']}, {len(candidate['pins'])} pins{macros} unchanged")
     return 0
 
 

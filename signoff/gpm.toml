@@ -51,7 +51,7 @@ model = ["sim/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The chains are stitched by placement after the first global placement. In the RTL scan_in is unread and scan_out is tied low."
+reason = "The chains are stitched by placement after the first global placement and stitched again along the clock tree in the clock stage. In the RTL scan_in is unread and scan_out is tied low."
 
 # Resets
 [[crossing]]
