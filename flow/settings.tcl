@@ -131,6 +131,10 @@ set clock_latency_limit {core_clk 320 hclk 150}
 # 2 ps below the flow's own figures, so every stage aims 3 ps past the
 # specification's hold margin of 10 ps.
 set setup_margin 10
+# The ECO round on the routed design aims further, at the 32.8 ps of setup that
+# release 1.0 signed off. Run R09 met the flow's 10 ps with 24.3 ps, and
+# sign-off read its worst path at 30.4 ps.
+set eco_setup_margin 40
 set hold_margin 13
 set timing_scenes {
   func_fast {func FF}
