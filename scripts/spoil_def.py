@@ -35,7 +35,7 @@ def main():
     print(f"spoil_def: turned {turned} sample bank")
 
     # Move src_valid to the south edge
-    text, pins = re.subn(r"(- src_valid \+ NET src_valid .*?\+ PLACED \( )-?\d+ -?\d+( \))",
+    text, pins = re.subn(r"(- src_valid \+ NET src_valid .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \))",
                          rf"\g<1>{die[2] // 4} 0\g<2>", text, count=1, flags=re.S)
     print(f"spoil_def: moved {pins} stream pin to the south edge")
 
