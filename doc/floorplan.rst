@@ -190,7 +190,7 @@ address and enable pin at every corner, while those paths have over 150 ps of se
 buffer fed from the net of the register leaf buffers, the SRAM clock arrived with the latest register clocks
 and about 1,300 hold cells sat on SRAM inputs (run R07). One level up, the SRAM clock arrives one buffer delay
 (about 30 ps at SS) before the registers' clock. The SRAM read paths gain that time, and the hold cells on SRAM
-inputs fall to about 550 (run R08).
+inputs fall to 884 (run R11).
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so that the port budgets count from
 the mean clock arrival at the registers. Setup is then repaired at SS, and hold at every scene: functional and
@@ -274,8 +274,8 @@ gate by gate from west to east, keeping the lengths of the strips. A cluster is 
 ends. Each chain takes its clusters on a short path from ``scan_in[i]`` to ``scan_out[i]``, and the flops of
 each cluster likewise, so the ports stay where they are. The rule on synchronizers still holds, and the
 ``scan_out`` buffer moves beside the new last flop. The final order is written to
-``build/gpm/clock/scan_chains.txt``, which the final stage and the shift simulation read. In run R08 98.5% of
-the hops stay within one clock gate and 96.1% within one leaf buffer, for 3% more hop wire.
+``build/gpm/clock/scan_chains.txt``, which the final stage and the shift simulation read. In run R11 98.5% of
+the hops stay within one clock gate and 96.1% within one leaf buffer, for 4% more hop wire.
 
 Right after stitching, ``scan_en`` gets a tree of its own in place of whatever buffers global placement put
 on it. A BUFx12f stands at the port, on the north edge, and drives four quadrant BUFx12f. Each quadrant
@@ -307,7 +307,7 @@ TIEHIx1, TIELOx1      1 each
 ====================  =====  ==============================
 
 A group is 4.54 um long and lies in one row. The 24 groups take 264 cells and 29.4 um2, which is 0.6% of the
-42,567 placed cells of run R07 and 0.4% of their area. A fix that uses a group can also take its TIEHI or
+39,658 placed cells of run R11 and 0.4% of their area. A fix that uses a group can also take its TIEHI or
 TIELO for a constant.
 
 The groups start on a grid of 6 by 4 over the core, 36.72 um apart in x and 37.26 um in y. On an open core
@@ -319,18 +319,18 @@ stand in the west margin, the difference gap or the prediction channel, and thos
 
 ``flow/spares.tcl`` places the groups in the placement stage, in the gaps that legalization left, and locks
 them there. The scan flops have been swapped in and stitched by then, so the spare flops stay plain DFFHQN on
-no chain. Global placement is thus that of the design without spares, and the tree builder made 434 buffers
-against 455 in run R07. In a trial that placed the groups before global placement instead, the registers moved
-enough that it made 654, and the skew of ``core_clk`` at SS rose from 56 to 76 ps. The cells, their tie cells
+no chain. Global placement is thus that of the design without spares. In a trial from release 1.0's
+floorplan that placed the groups before global placement instead, the registers moved enough that the tree
+builder made 654 buffers in place of 455, and the skew of ``core_clk`` at SS rose from 56 to 76 ps (run R11's
+record, section Attempts). The cells, their tie cells
 and the tie nets are do-not-touch, because repair would otherwise remove or resize logic that drives nothing.
 Every output is left open. Instances are named ``spare_<group>_<cell>`` (for example ``spare_07_NAND2x1`` and
 ``spare_07_INVx2_1``) and the tie nets ``spare_<group>_high`` and ``spare_<group>_low``. The placement log
 lists the place of each group.
 
 The clock pin of a spare flop is tied low with its data. To use the flop, you disconnect CLK from the tie net
-and connect it to the leaf net of the nearest ``core_clk`` register. On the first routed database with spares,
-that register's clock pin lay 6.9 um from the spare flop on average and 30.9 um at most, on leaves of 10 to 32
-sinks. The flop adds its pin (0.47 fF) and that wire to the leaf, and the timing run of the fix must show the
+and connect it to the leaf net of the nearest ``core_clk`` register. In run R11 the nearest scan flop lay
+8.0 um from a spare flop on average and 31.5 um at most, measured between cell origins. The flop adds its pin (0.47 fF) and that wire to the leaf, and the timing run of the fix must show the
 skew that this costs. The flop stays off the scan chains, so the fix leaves it unscanned.
 
 Wiring the spare flops to the tree from the start would have cost little power. At TT each would take

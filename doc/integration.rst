@@ -6,13 +6,13 @@ ten SRAM macros. The chip places four instances, one for each mode-decision pipe
 the motion compensation unit that feeds it along its west edge. What the block does at its ports is given in
 the Hosur-GPM interface, and its function in the Hosur-GPM specification.
 
-Every table names the run and commit that it comes from. The figures of this edition come from run R07 at
-commit 3796bc4, the release run of gpm 1.0, whose record is R07: release 1.0.
+Every table names the run and commit that it comes from. The figures of this edition come from run R11 at
+commit fe641ae, the release run of gpm 1.1, whose record is R11: release 1.1.
 
 Outline
 -------
 
-.. table:: Outline (run R07, commit 3796bc4)
+.. table:: Outline (run R11, commit fe641ae)
 
    ==============  ========================================================
    Figure          Value
@@ -20,7 +20,7 @@ Outline
    Die             224.64 x 153.36 um, origin at its south-west corner
    Core            220.32 x 149.04 um, from (2.16, 2.16)
    Keep-out        30.00 x 30.00 um, x 194.64 to 224.64, y 123.36 to 153.36
-   Standard cells  42,567 placed, 6,917 um2
+   Standard cells  39,658 placed, 6,706 um2
    SRAM macros     10, 10,135 um2
    ==============  ========================================================
 
@@ -75,7 +75,7 @@ Every signal pin is a rectangle 0.024 um wide and 0.084 um deep at the edge of t
 edge and on M5 on the south and north edges. The east edge has no pins. Extents are measured along the edge
 from the south-west corner, and each run of pins gives its pin count in parentheses.
 
-.. table:: Signal pins (run R07, commit 3796bc4)
+.. table:: Signal pins (run R11, commit fe641ae)
 
    =================  =====  =====  ====  =============================================
    Ports              Edge   Layer  Pins  Extent along the edge, um (pins)
@@ -106,7 +106,7 @@ name at the same y, on M4. The prediction stream takes the south half of the edg
 north half, and both cross the abutment. The order below is the one that the pin placer chose, not the bit
 order.
 
-.. table:: Pins on the west edge from south to north (run R07, commit 3796bc4)
+.. table:: Pins on the west edge from south to north (run R11, commit fe641ae)
 
    =====  =======  =============
    Order  y (um)   Port
@@ -286,7 +286,7 @@ Supply pins
 The supply pins are the M9 straps of the block's grid. They run from south to north over the core, VDD and
 VSS alternate every 1.76 um, and the westernmost strap is VDD.
 
-.. table:: Supply pins (run R07, commit 3796bc4)
+.. table:: Supply pins (run R11, commit fe641ae)
 
    ===  =====  ======  ==========  ==========  ===================  ==================  =================================================================
    Net  Layer  Straps  Width (um)  Pitch (um)  First centre x (um)  Last centre x (um)  y, um (straps)
@@ -307,13 +307,13 @@ at the block's cells. The block's share is its own drop with every M9 strap held
 whole length, which is how sign-off analysed it, at the power of the workload run below. What remains is the
 budget of the chip grid from the supply to the straps of each instance.
 
-.. table:: Static drop at SS (run R07, commit 3796bc4)
+.. table:: Static drop at SS (run R11, commit fe641ae)
 
    ====  ==========  ==========  ==============  ==========  =====================
    Rail  Supply (V)  Power (mW)  Block drop, mV  Limit, mV   Left for the chip, mV
    ====  ==========  ==========  ==============  ==========  =====================
-   VDD   0.63        73.3        2.86 (0.45%)    18.90 (3%)  16.04 (2.55%)
-   VSS   0.63        73.3        3.26 (0.52%)    18.90 (3%)  15.64 (2.48%)
+   VDD   0.63        73.2        2.75 (0.44%)    18.90 (3%)  16.15 (2.56%)
+   VSS   0.63        73.2        2.23 (0.35%)    18.90 (3%)  16.67 (2.65%)
    ====  ==========  ==========  ==============  ==========  =====================
 
 A chip grid that reaches each strap at fewer points leaves part of the strap's own resistance in the path,
@@ -329,18 +329,18 @@ the power that the specification states for them (4 mW for each fakeram_256x128 
 2 mW for each fakeram7_256x32), so it and the drop above are estimates. The four instances draw four times
 the total.
 
-.. table:: Power on the workload run, func mode, SS, 14,159 ns (run R07, commit 3796bc4)
+.. table:: Power on the workload run, func mode, SS, 14,159 ns (run R11, commit fe641ae)
 
    =====================================  =====  =====
    Group                                  mW     Share
    =====================================  =====  =====
-   Clock tree                             3.15   4.3%
-   Registers                              6.38   8.7%
-   Logic                                  3.39   4.6%
-   SRAMs                                  60.34  82.4%
+   Clock tree                             3.12   4.3%
+   Registers                              6.29   8.6%
+   Logic                                  3.40   4.6%
+   SRAMs                                  60.34  82.5%
    SRAMs, of which typical Liberty power  28.34
    SRAMs, of which stated power           32.00
-   Total                                  73.26  100%
+   Total                                  73.15  100%
    =====================================  =====  =====
 
 Routing over the block
@@ -358,7 +358,7 @@ M9                   the block's supply pins only                     the block'
 V9, Pad              free, and the layers that join the supply pins   free
 ===================  ===============================================  ==========================================
 
-Sign-off's routing check found no net of the block above M7 and no supply above M9 in run R07.
+Sign-off's routing check found no net of the block above M7 and no supply above M9 in run R11.
 
 Clocks
 ------
@@ -372,18 +372,22 @@ The clock report of the final database gives the earliest and latest clock arriv
 clock pins of each clock, with the 5% derates counted. It does not single out the port registers, which lie
 within these ranges.
 
-.. table:: Clock arrival at the registers and SRAM clock pins (run R07, commit 3796bc4)
+.. table:: Clock arrival at the registers and SRAM clock pins (run R11, commit fe641ae)
 
    ========  ====  ======  =============  ===========  ===========
    Clock     Mode  Corner  Earliest (ps)  Latest (ps)  Spread (ps)
    ========  ====  ======  =============  ===========  ===========
-   core_clk  func  SS      180.3          236.7        56.4
-   core_clk  func  FF      106.0          142.2        36.2
-   core_clk  scan  SS      180.3          236.7        56.4
-   core_clk  scan  FF      106.0          142.2        36.2
-   hclk      func  SS      74.2           90.8         16.6
-   hclk      func  FF      43.8           53.3         9.5
+   core_clk  func  SS      161.9          238.0        76.1
+   core_clk  func  FF      97.3           149.7        52.4
+   core_clk  scan  SS      161.9          238.0        76.1
+   core_clk  scan  FF      97.3           149.7        52.4
+   hclk      func  SS      74.5           91.0         16.5
+   hclk      func  FF      44.0           53.4         9.4
    ========  ====  ======  =============  ===========  ===========
+
+The SRAM clock pins are fed one tree level ahead of the registers on purpose, so they set the earliest arrival
+of ``core_clk`` (Floorplan, power grid and clocking, section Clocking). Over the registers alone the spread at SS
+is 63.4 ps.
 
 Balancing the chip's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,15 +398,15 @@ edge, that is at the arrival at the block's clock pin plus the block's insertion
 carry that insertion delay as minimum and maximum clock tree paths of ``core_clk`` and ``hclk``, and a tree
 builder that reads them balances to them.
 
-.. table:: Clocks in the timing models, at 20 ps input slew (run R07, commit 3796bc4)
+.. table:: Clocks in the timing models, at 20 ps input slew (run R11, commit fe641ae)
 
    ========  ======  ==================  ==================  ===================
    Clock     Corner  Insertion min (ps)  Insertion max (ps)  Minimum period (ps)
    ========  ======  ==================  ==================  ===================
-   core_clk  SS      171.8               206.4               972.0
-   hclk      SS      74.7                81.5                492.5
-   core_clk  FF      105.6               129.0               655.2
-   hclk      FF      45.7                49.8                249.3
+   core_clk  SS      166.6               221.3               959.5
+   hclk      SS      74.9                81.6                489.3
+   core_clk  FF      101.9               141.5               633.7
+   hclk      FF      45.8                49.8                253.0
    ========  ======  ==================  ==================  ===================
 
 Any skew between the chip's registers and the block's port registers comes out of the port margins below.
@@ -492,48 +496,48 @@ sign-off's timing reports, with the budget as the external delay. A setup margin
 budget the chip's side may be. A hold margin is how far before the edge the chip's data may change, through
 clock skew for instance. None of these worst paths starts or ends at an SRAM.
 
-.. table:: Port margins in func mode, in ps (run R07, commit 3796bc4)
+.. table:: Port margins in func mode, in ps (run R11, commit fe641ae)
 
    =================  ===  ============  ========  ========  =======  =======
    Interface          Dir  Budget (ns)   Setup SS  Setup FF  Hold SS  Hold FF
    =================  ===  ============  ========  ========  =======  =======
-   Source stream      in   0.5           +142.1    +297.6    +73.7    +21.6
-   Source stream      out  0.5           +170.6    +326.3    +188.1   +94.5
-   Prediction stream  in   0.4           +185.7    +378.6    +52.1    +21.6
-   Prediction stream  out  0.4           +195.6    +369.8    +241.4   +118.2
-   Result             in   0.45          +166.9    +333.4    +41.3    +14.7
-   Result             out  0.45          +155.3    +320.7    +135.3   +63.5
-   AHB-Lite           in   1             +530.3    +759.0    +72.4    +27.4
-   AHB-Lite           out  1             +775.1    +881.3    +130.3   +58.2
-   Scan chains        in   0.5           +231.1    +340.9    +53.4    +21.1
-   Scan chains        out  0.5           +203.4    +343.3    +143.2   +67.3
-   Core reset         in   not budgeted  +816.9    +907.3    none     none
+   Source stream      in   0.5           +155.1    +302.7    +82.6    +33.5
+   Source stream      out  0.5           +165.6    +293.1    +232.8   +112.2
+   Prediction stream  in   0.4           +237.5    +396.7    +54.7    +21.5
+   Prediction stream  out  0.4           +247.8    +392.0    +221.1   +106.7
+   Result             in   0.45          +174.8    +338.9    +62.4    +28.2
+   Result             out  0.45          +166.3    +324.1    +136.4   +60.5
+   AHB-Lite           in   1             +553.6    +772.0    +92.4    +35.9
+   AHB-Lite           out  1             +781.0    +884.0    +130.5   +58.6
+   Scan chains        in   0.5           +211.0    +344.0    +66.2    +29.3
+   Scan chains        out  0.5           +167.9    +327.7    +169.5   +76.1
+   Core reset         in   not budgeted  +850.7    +922.5    none     none
    =================  ===  ============  ========  ========  =======  =======
 
-.. table:: Port margins in scan mode, in ps (run R07, commit 3796bc4)
+.. table:: Port margins in scan mode, in ps (run R11, commit fe641ae)
 
    =================  ===  ===========  ========  ========  =======  =======
    Interface          Dir  Budget (ns)  Setup SS  Setup FF  Hold SS  Hold FF
    =================  ===  ===========  ========  ========  =======  =======
-   Source stream      in   2            +7750.0   +7863.7   +73.7    +21.6
-   Source stream      out  2            +5709.8   +5834.9   +210.1   +102.8
-   Prediction stream  in   2            +7585.8   +7778.6   +52.2    +21.6
-   Prediction stream  out  2            +5566.9   +5757.4   +241.4   +118.2
-   Result             in   2            +7636.5   +7797.7   +41.3    +14.7
-   Result             out  2            +5576.6   +5758.3   +135.3   +63.5
-   AHB-Lite           in   2            +7513.0   +7749.3   +53.0    +14.0
-   AHB-Lite           out  2            +7773.2   +7879.8   +130.6   +60.5
-   Scan chains        in   2            +7731.1   +7840.9   +53.4    +21.1
-   Scan chains        out  2            +7703.4   +7843.3   +143.1   +67.4
-   Core reset         in   2            +5566.9   +5757.4   +61.2    +20.1
+   Source stream      in   2            +7684.8   +7842.9   +81.7    +33.3
+   Source stream      out  2            +5681.1   +5802.0   +224.5   +112.4
+   Prediction stream  in   2            +7712.8   +7843.8   +53.8    +21.3
+   Prediction stream  out  2            +5667.3   +5800.8   +222.0   +106.9
+   Result             in   2            +7637.7   +7790.6   +61.5    +28.0
+   Result             out  2            +5631.8   +5782.9   +137.3   +60.7
+   AHB-Lite           in   2            +7533.1   +7758.3   +74.5    +26.9
+   AHB-Lite           out  2            +7784.0   +7887.8   +130.9   +57.7
+   Scan chains        in   2            +7710.1   +7843.8   +65.3    +29.1
+   Scan chains        out  2            +7668.8   +7827.9   +170.4   +76.3
+   Core reset         in   2            +5631.8   +5782.9   +71.9    +28.0
    =================  ===  ===========  ========  ========  =======  =======
 
 The core reset has no hold figure in functional mode because its removal check is dropped there. Setup in
 scan mode is large because shift runs at 100 MHz.
 
 ``scan_en`` enters a BUFx12f at its pin and reaches the 9,744 SE pins of the scan flops and clock gates
-through a tree of four levels. In run R07 it took 388 ps from the port to the latest SE pin at SS on
-sign-off's parasitics, with at most 307 ps of slew.
+through a tree of four levels. In run R11 it took 376 ps from the port to the latest SE pin at SS on
+sign-off's parasitics, with at most 284 ps of slew.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -547,7 +551,7 @@ The Liberty views model functional mode, ``gpm_SS.lib`` at SS (0.63 V, 100 C) an
 * a minimum period and a minimum pulse width on ``core_clk`` and ``hclk``
 * the insertion delay of each clock, as minimum and maximum clock tree paths
 
-.. table:: Arcs of the timing models (run R07, commit 3796bc4)
+.. table:: Arcs of the timing models (run R11, commit fe641ae)
 
    ======  ============  ===========  ===============  ==============  ===========
    Corner  Setup checks  Hold checks  Clock to output  Minimum period  Pulse width
@@ -556,7 +560,7 @@ The Liberty views model functional mode, ``gpm_SS.lib`` at SS (0.63 V, 100 C) an
    FF      205           205          172              2               2
    ======  ============  ===========  ===============  ==============  ===========
 
-These inputs have no arcs (run R07, commit 3796bc4): hburst[2:0], hmastlock, hprot[3:0], htrans[0], hwdata[31:4], scan_en, test_mode.
+These inputs have no arcs (run R11, commit fe641ae): hburst[2:0], hmastlock, hprot[3:0], htrans[0], hwdata[31:4], scan_en, test_mode.
 They are the inputs that the slave ignores and the two test controls.
 
 The views were written from the functional constraints without ``set_driving_cell``, so that the chip's own
@@ -619,7 +623,7 @@ therefore passes the data through unchanged and one of odd length inverts it, an
 ``scan_out[i]`` after exactly as many shift cycles as the chain has flops. No chain ends on the first stage
 of a synchronizer.
 
-.. table:: Scan chains, shift simulation SHIFT PASS (run R07, commit 3796bc4)
+.. table:: Scan chains, shift simulation SHIFT PASS (run R11, commit fe641ae)
 
    =====  =====  ========================  ==============  ===============  ================
    Chain  Flops  scan_out against scan_in  scan_in x (um)  scan_out x (um)  Shift simulation
@@ -641,6 +645,8 @@ of a synchronizer.
    14     605    inverting                 2.988           108.492          passed, 257 bits
    15     605    inverting                 2.892           110.124          passed, 257 bits
    =====  =====  ========================  ==============  ===============  ================
+
+
 
 The path from ``scan_en`` to the scan-enable pins is not timed in either mode, so give it time to settle
 before the first shift edge and before capture. Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not
@@ -708,7 +714,7 @@ corner: the technology and cell LEFs, ``gpm.lef``, the corner's cell Liberty and
 builds a top with one gpm whose pins are ports of the same names, links it and counts the model's arcs. It
 fails on a view that is missing or empty, a LEF without the macro gpm, a Liberty without the cell gpm in the
 library ``gpm_CORNER``, pins that differ between the two views, or a model without setup or clock-to-output
-arcs. For run R07 it printed:
+arcs. For run R11 it printed:
 
 .. code-block:: text
 
@@ -721,14 +727,13 @@ These were not checked:
 * the timing models against flat timing of a chip that holds the block's netlist and parasitics
 * the SPEF against sign-off's own extraction, and the written SDC files against the source constraints
 * the GDS with the SRAM layouts merged, and DRC outside the windows that sign-off sampled
-* the hand-off netlist by a register-paired proof, which was undecided (see the README)
 
 Figures of a later run
 ----------------------
 
 Every table of this guide that names a run is printed from ``build/gpm`` and ``build/signoff-full`` by::
 
-   python3 scripts/integration_figures.py --run R07 --commit 3796bc4
+   python3 scripts/integration_figures.py --run R11 --commit fe641ae
 
 The script refuses a sign-off run that did not judge the DEF of the build. After a new run, print the tables
 with that run's name and commit and put them in place of these. The read-back lines come from the manifest of

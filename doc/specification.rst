@@ -205,12 +205,12 @@ reset synchronizers and the test clock mux behind wrapper modules.
 The lane count L is the sizing parameter. It is 4 or 8, and it divides both
 the narrowest CU and the 16-sample word. The ID register shows it.
 
-At L = 8, the top of the range, the block holds 33,418 synthesized and
-42,567 placed cells in run R07 (a few hundred more than in R05, for the
-scan-enable tree and the hold cells), with ten SRAM macros. That is the whole
-design, not a partial one. The planned size of about 50,000 placed cells was
-an estimate made before the RTL, so the planned size is corrected to about
-42,600.
+At L = 8, the top of the range, the block holds 33,968 synthesized and
+39,658 placed cells in run R11 (release 1.1), with ten SRAM macros. Release
+1.0 (run R07) placed 42,567, of which 6,083 were hold cells against 2,277 in
+R11. That is the whole design, not a partial one. The planned size of about
+50,000 placed cells was an estimate made before the RTL, so the planned size
+is corrected to about 40,000.
 
 Region pipeline
 ~~~~~~~~~~~~~~~

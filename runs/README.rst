@@ -20,6 +20,10 @@ R04   708d263    sign-off      +35.5     0        +9.3      0        0     40,01
 R05   22c6639    sign-off      +36.5     0        +4.7      0        0     40,631   6,737   r05_freeze.rst
 R06   08a0de7    sign-off      +41.9     0        +13.4     0        0     42,432   6,889   r06_closure.rst
 R07   3796bc4    sign-off      +32.8     0        +14.0     0        0     42,567   6,917   r07_release.rst
+R08   153db3a    sign-off      +41.0     0        +15.6     0        0     39,643   6,687   r08_moved_pins.rst
+R09   93579fc    sign-off      +30.4     0        +15.0     0        0     39,658   6,706   r09_pins_fixed.rst
+R10   3fe0a58    sign-off      +47.2     0        +15.0     0        0     39,658   6,706   r11_release.rst
+R11   fe641ae    sign-off      +47.2     0        +15.0     0        0     39,658   6,706   r11_release.rst
 ===== ========== ============= ========= ======== ========= ======== ===== ======== ======= ========================
 
 Cells and area are the synthesized netlist's for the placement runs and

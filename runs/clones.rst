@@ -171,7 +171,9 @@ the pair stage. The netlist therefore no longer matches release 1.0's cell for
 cell, although its function does.
 
 The changed RTL has been through the testbench, coverage, mutants and the
-gate activity simulation, not through placement, routing or sign-off. Release
-1.0's database stays built from the frozen RTL, and the proof above ties it
-to the changed RTL. A rebuild from the changed RTL gives a new netlist whose
-layout, timing and clone loads are still to be measured.
+gate activity simulation. Release 1.0's database stays built from the frozen
+RTL, and the proof above ties it to the changed RTL. Release 1.1 (run R11)
+lays out the new netlist with the same clones: no region or pair flop drives
+more than 29 loads (limit 32), the prefix stage ends 9.9 ps above the block's
+worst routed slack (limit 100 ps), and the register-paired proof of R11's
+final netlist passes (exit 0 after 45 s).

@@ -2,17 +2,17 @@ name,figure,value
 gpm,bench_cu64_cycles,3084
 gpm,bench_cu8_cycles,128
 gpm,bench_lanes,8
-gpm,cell_area_um2,6916.69
+gpm,cell_area_um2,6706.04
 gpm,core_area_um2,32836.5
 gpm,die_area_um2,34450.8
-gpm,excepted_endpoints,74
+gpm,excepted_endpoints,70
 gpm,exceptions,12
-gpm,hold_slack_ns,0.013999
+gpm,hold_slack_ns,0.014964
 gpm,max_delays_ns,1
 gpm,period_ns,1
-gpm,power_mw,73.2619
+gpm,power_mw,73.1535
 gpm,region_rate,1.00391
-gpm,setup_slack_ns,0.032845
-gpm,synth_cells,33418
+gpm,setup_slack_ns,0.047226
+gpm,synth_cells,33968
 gpm,timed_endpoints,50734
-gpm,wire_length_um,308534
+gpm,wire_length_um,306867
