@@ -306,7 +306,7 @@ DFFHQNx1              1      TIELO, on D and CLK
 TIEHIx1, TIELOx1      1 each
 ====================  =====  ==============================
 
-A group is 4.54 um long and lies in one row. The 24 groups take 264 cells and 29.4 um2, which is 0.6% of the
+A group is 4.54 um long and lies in one row. The 24 groups take 264 cells and 29.4 um2, which is 0.7% of the
 39,658 placed cells of run R11 and 0.4% of their area. A fix that uses a group can also take its TIEHI or
 TIELO for a constant.
 

@@ -174,6 +174,6 @@ The changed RTL has been through the testbench, coverage, mutants and the
 gate activity simulation. Release 1.0's database stays built from the frozen
 RTL, and the proof above ties it to the changed RTL. Release 1.1 (run R11)
 lays out the new netlist with the same clones: no region or pair flop drives
-more than 29 loads (limit 32), the prefix stage ends 9.9 ps above the block's
+more than 28 loads (limit 32), the prefix stage ends 9.9 ps above the block's
 worst routed slack (limit 100 ps), and the register-paired proof of R11's
-final netlist passes (exit 0 after 45 s).
+final netlist passes (exit 0 after 14 s).

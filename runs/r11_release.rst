@@ -19,7 +19,10 @@ Verdicts of R11:
 - ``make signoff``: ``SIGNOFF PASS gpm: 28 passed`` (frozen, antenna,
   rebuilt, levels, faults and record not applicable), and ``signoff: 0
   failed`` over the own checks, ``equiv-final`` and ``hold-cells`` included.
-- ``signoff run --release``: see the README's Release 1.1 section.
+- ``signoff run --release``: ``SIGNOFF PASS gpm: 29 passed`` (frozen,
+  antenna, rebuilt, levels and faults not applicable), with runs/signoff.csv
+  compared (``record``). ``make handoff`` read back the abstract and both
+  timing models, 586 arcs at each corner.
 - ``make compare-abstract`` against release 1.0's abstract and final DEF:
   ``PASS outline 224.64 BY 153.36, 333 pins and the macros unchanged``.
 
@@ -232,18 +235,19 @@ Checks
 ------
 
 - ``equiv-final`` proved the final netlist equal to the RTL register by
-  register (exit 0 after 45 s); its pending row is closed.
+  register (exit 0 after 14 s); its pending row is closed.
 - The bench passes on the RTL and the netlists, coverage is 100% of lines and
   branches, and mutants are 29 of 30 and 19 of 20 in control logic with the
   same two survivors, which ``make gate-sim-fail`` refuses.
 - The shift, reset and gate activity simulations, the floorplan and scan
-  check, fanout (29 at most), SLVT share, stage balance (prefix 9.9 ps above
+  check, fanout (28 at most), SLVT share, stage balance (prefix 9.9 ps above
   the block's worst) and the clock check passed.
 - ``make compare-abstract`` passed against release 1.0: outline, every pin's
   layer and shape, and the ten macros' places and orientations.
-- The whole-die run of the kit's V7, M8, M9 and V8 rules on R11's GDS is
-  given in the README's Release 1.1 section. A whole-die run of all 272 rules
-  was started on R08's GDS and stopped after 55 minutes, 25 of them on the
-  latch-up rule; all rules but that one on R09's GDS were stopped after 40
-  minutes at a third of the deck. Neither gave counts. Sign-off's own DRC
+- The whole-die run of the kit's V7, M8, M9 and V8 rules on R11's GDS
+  (``scripts/drc_rules.py``) had not finished after 50 minutes and gave no
+  counts. On R06's GDS, with the same grid, it gave 18 V7.M8.AUX.2 markers. A whole-die run of all 272 rules
+  on R08's GDS was stopped after 143 minutes, still on the latch-up rule
+  (ACTIVE.LUP.1, line 186 of the deck's 542). A run of every rule but that one
+  on R09's GDS was stopped after 40 minutes at line 162. Neither gave counts. Sign-off's own DRC
   passed on its sample.

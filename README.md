@@ -5,7 +5,7 @@ ASAP7 hard macro at 1.0 GHz. For each luma CU from 8x8 to 64x64 it takes the sou
 merge candidates' motion-compensated predictions on two 80-bit valid/ready streams, scores all 64 GPM splits
 of every ordered candidate pair, and returns the best split, pair and 22-bit cost on a result stream. An
 AHB-Lite slave on its own clock holds the candidate count and the CU size. The block is one level, `gpm`,
-with about 42,600 placed cells and ten SRAM macros.
+with about 39,700 placed cells and ten SRAM macros.
 
 ![Routed layout of gpm](doc/gpm_routed.png)
 
@@ -13,14 +13,30 @@ The routed layout, drawn without the power grid: the four sample-bank columns on
 banks on the east edge, the region array and pair stage between them, and the sensor keep-out at the
 north-east corner.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 of gpm is commit `3796bc4`, built as run R07 ([runs/r07_release.rst](runs/r07_release.rst)) from a
+Release 1.1 of gpm is commit `fe641ae`, built as run R11 ([runs/r11_release.rst](runs/r11_release.rst)) from a
 clean clone with an empty build folder by `make signoff SIGNOFF_ARGS=--record` and `make handoff`. Sign-off
-gave `SIGNOFF PASS gpm: 27 passed` (lock, frozen, antenna, rebuilt, levels, faults and record not applicable;
-the lock is compared in the working checkout, where `signoff run --only lock` passes), and
-`signoff run --release` on the same database gave `SIGNOFF PASS gpm: 28 passed`. The chip team's guide to the block is
+gave `SIGNOFF PASS gpm: 28 passed` (frozen, antenna, rebuilt, levels, faults and record not applicable) and
+every own check of `make signoff` passed, the register-paired proof of the final netlist included.
+`signoff run --release` on the same database gave `SIGNOFF PASS gpm: 29 passed` (frozen, antenna,
+rebuilt, levels and faults not applicable), with runs/signoff.csv compared. The chip team's guide to the block is
 [doc/integration.rst](doc/integration.rst).
+
+Against release 1.0 it changes:
+
+- the mask generator no longer reads a size term that a split's zero step makes unused, so the final netlist
+  proves equal to the RTL register by register (`make equiv-final`, exit 0)
+- the clock stage stitches the 16 scan chains again along the clock tree, and the SRAMs are clocked one tree
+  level ahead of the registers, which cut the hold cells from 6,083 to 2,277 (`make hold-cells`)
+- 24 groups of spare cells (264 cells) stand over the core for metal-only fixes
+- the ECO round aims at 40 ps of setup, and setup at SS rose from +32.8 to +47.2 ps
+- every signal pin is fixed where release 1.0 had it; `make compare-abstract` found the outline, all 333 pins
+  and the ten macros' places unchanged
+
+The whole-die run of the kit's V7, M8, M9 and V8 rules on R11's GDS (`scripts/drc_rules.py`) had not finished
+after 50 minutes, when this section was written, and has given no counts yet. On R06's GDS, with the same grid, it
+gave 18 V7.M8.AUX.2 markers and none for any other rule. Sign-off's own DRC passed on its sample.
 
 `make handoff` builds every hand-off view from the final database into `build/handoff/`: the GDS, the LEF
 abstract, SS and FF Liberty (each corner in a session of its own), the final netlist, SPEF of each corner, the
@@ -28,39 +44,39 @@ SDC of each mode and a copy of the clone record, with `MANIFEST.txt` giving each
 the commit. It reads the abstract and both timing models back with the timer and writes the result into the
 manifest. Nothing that it builds is committed.
 
-Open at release: the register-paired proof of the final netlist (`make equiv-final`) is undecided, and stands
-in `signoff/pending` (see Status).
+Release 1.0 was commit `3796bc4`, run R07 ([runs/r07_release.rst](runs/r07_release.rst)), with `SIGNOFF PASS
+gpm: 27 passed` and `--release` `SIGNOFF PASS gpm: 28 passed`; its register-paired proof was undecided.
 
 ## Targets and results
 
-Figures come from the release run R07 in [runs/](runs/README.rst), commit `3796bc4`, at SS (0.63 V, 100 C)
+Figures come from the release run R11 in [runs/](runs/README.rst), commit `fe641ae`, at SS (0.63 V, 100 C)
 and FF with 5% OCV, as sign-off's own reports give them.
 
 | Target | Limit | Result |
 |---|---|---|
-| core_clk setup at SS, func | 1.0 GHz, 30 ps uncertainty | +32.8 ps |
-| hclk setup at SS, func | 500 MHz | +530.3 ps |
-| core_clk hold at FF, func | 10 ps (specification) | +14.4 ps |
-| hclk hold at FF, func | 10 ps | +18.9 ps |
-| core_clk setup at SS, scan | 100 MHz | +5,566.9 ps |
-| core_clk hold at FF, scan | 10 ps on port paths | +14.0 ps (port paths +14.0 ps) |
-| Port hold at FF, func | 10 ps | +14.7 ps (`res_ready`) |
-| Scan shift | 100 MHz, 16 chains balanced to one flop | 16 chains of 605 and 606 flops; the shift simulation passes on the final netlist |
-| Scan enable | a buffer at the port and a planned tree, timed in scan mode | 388 ps from the port to the latest SE pin at SS, slew 307 ps at most |
+| core_clk setup at SS, func | 1.0 GHz, 30 ps uncertainty | +47.2 ps (release 1.0: +32.8 ps) |
+| hclk setup at SS, func | 500 MHz | +553.6 ps |
+| core_clk hold at FF, func | 10 ps (specification) | +15.0 ps |
+| hclk hold at FF, func | 10 ps | +18.2 ps |
+| core_clk setup at SS, scan | 100 MHz | +5,631.8 ps |
+| core_clk hold at FF, scan | 10 ps | +15.0 ps (port paths +21.3 ps) |
+| Port hold at FF, func | 10 ps | +21.5 ps (`pred_data[34]`) |
+| Scan shift | 100 MHz, 16 chains balanced to one flop | 16 chains of 605 and 606 flops, stitched again along the clock tree; the shift simulation passes on the final netlist |
+| Scan enable | a buffer at the port and a planned tree, timed in scan mode | 376 ps from the port to the latest SE pin at SS, slew 284 ps at most |
 | Region rate (cu64_cycles x L / 24,576) | at most 1.03 | 1.004 (3,084 cycles, L = 8) |
 | Back-to-back 8x8 CUs | at most 140 cycles | 128 cycles |
 | Prediction word to all 64 region sums | at most 9 cycles | 4 edges |
-| Region stages after routing | within 100 ps of the block's worst slack | prefix 33.7 ps above the accumulators' worst |
+| Region stages after routing | within 100 ps of the block's worst slack | prefix 9.9 ps above the accumulators' worst |
 | Fanout of region and pair flops | at most 32 loads | 28 at most |
-| SLVT share | at most 35% of cells | 5.3% |
-| Static IR drop at SS | at most 3% per rail | 0.45% (2.86 mV) on VDD, 0.52% (3.26 mV) on VSS, fed over every M9 supply pin |
-| Utilization (cells and macros over the core less the keep-out) | 53% | 53.7% |
+| SLVT share | at most 35% of cells | 6.2% |
+| Static IR drop at SS | at most 3% per rail | 0.44% (2.75 mV) on VDD, 0.35% (2.23 mV) on VSS, fed over every M9 supply pin |
+| Utilization (cells and macros over the core less the keep-out) | 53% | 53.1% |
 | Outline | 34,451 um2, fixed at RTL freeze | die 224.64 x 153.36 um (34,451 um2), core 220.32 x 149.04 um (1.48:1) |
-| Size | about 50,000 placed cells (planned) | 42,567 placed cells at L = 8, the top of the range; the planned size is corrected to that |
+| Size | about 50,000 placed cells (planned) | 39,658 placed cells at L = 8, the top of the range, with 2,277 hold cells and 264 spare cells; the planned size is corrected to about 40,000 |
 | Keep-out | 30 x 30 um at the north-east corner, no cells or M1 to M7 shapes | met, and open in the abstract |
-| Pins | streams west, results and AHB-Lite south, scan north | met |
+| Pins | streams west, results and AHB-Lite south, scan north | met, every signal pin where release 1.0 had it |
 | Routing layers | signals on M1 to M7, supplies on M8 and M9 | met |
-| Whole-die V7 to V8 rules of the kit's deck | no markers | 18 V7.M8.AUX.2 markers, every other rule 0 (R06 GDS, same grid) |
+| Whole-die V7 to V8 rules of the kit's deck | no markers | 18 V7.M8.AUX.2 markers, every other rule 0 (R06 GDS, same grid); the run on R11's GDS has not finished |
 | Coverage | 90% of lines and branches | 100% and 100% |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20; the own gate activity simulation refuses both survivors |
 
@@ -73,28 +89,28 @@ Closed: the specification, interface and review table (DR-01 to DR-15), the bit-
 L = 8, the testbench with coverage and mutants, the gate activity simulation, the constraints of both modes,
 the flow from synthesis through scan, the scan-enable tree, clock tree, routing, ECO and GDS to every hand-off
 view, RTL freeze, the outline in the locked limits, hold of 10 ps or more at FF on every port path and every
-functional register path, and the grid's M8 and M9 rules.
-
-Open:
-
-- `equiv-final`, the register-paired proof of the final netlist against the RTL with `scan_en` at 0, is
-  undecided (exit 2): 8 register bits of `u_region_path.u_front_end` that synthesis removed, because nothing
-  needed depends on them, have no partner. With those four reads rewired in a diagnostic copy of the
-  reference, the R05 netlist proved equal register by register. The one-way proof of the placed netlist and
-  sign-off's own equivalence check pass. It stands in `signoff/pending`.
+register path in both modes, the grid's M8 and M9 rules, the register-paired proof of the final netlist, the
+hold cells under 3,000, spare cells, and fixed pins. Nothing stands in `signoff/pending`.
 
 Weak points:
 
 - The two surviving mutants force a clock gate's enable on. The sign-off bench may not reach inside the
   design, so only the own gate activity simulation catches them.
+- The spread of `core_clk` at the registers grew with the new netlist, from 52.5 to 63.4 ps at SS, derates
+  included; the trials of run R11 found no setting of the tree builder that lowers it. The five worst setup
+  paths still land their capture clock 27 to 37 ps early.
+- Hold cells on input ports rose from 337 to 542, because the stream capture registers sit later on the tree
+  than the port's reference register.
 - Hold at FF rests on 3 ps of allowance for sign-off's own extraction, measured on R05.
-- 18 V7.M8.AUX.2 markers remain: a 2-cut V7 under a horizontal M8 pad, which the grid generator cannot
-  align with the pad's ends.
-- The scan-enable tree's far leaves see 307 ps edges from region nets of up to 169 um.
+- The whole-die rule runs cover the V7 to V8 rules only; runs of the whole deck were stopped unfinished after 40
+  and 143 minutes and gave no counts.
+- The scan-enable tree's far leaves see slow edges, 284 ps at most in R11, from region nets that reach 32
+  leaves each.
 - SRAM timing rests on the macros' typical-only views, and IR drop is fed over every M9 pin, since there is no
   bump map yet.
 
-RTL freeze was declared at commit `6143660`, whose RTL every later run uses.
+RTL freeze was declared at commit `6143660`. Release 1.1 changes the RTL once since, in the mask generator, with
+the reason in the specification's section RTL freeze.
 
 ## Using the repository
 
@@ -112,6 +128,8 @@ repository. Results go to `build/`.
 | `make handoff` | Every hand-off view in `build/handoff/`, read back, with a manifest |
 | `make gate-sim`, `gate-sim-fail` | The gate activity simulation, and its refusal of RTL copies with a clock gate held open |
 | `make equiv-final` | The register-paired proof of the final netlist (run by `make signoff`) |
+| `make hold-cells`, `clock-spread` | The hold cells of the final design by class, and the clock arrival by sink kind (run by `make signoff`) |
+| `make compare-abstract REFERENCE_LEF=... REFERENCE_DEF=...` | The outline, pins and macro places against an earlier release |
 | `make picture` | The placed and routed pictures in doc/ |
 
 ## Contents
