@@ -244,9 +244,9 @@ Checks
   the block's worst) and the clock check passed.
 - ``make compare-abstract`` passed against release 1.0: outline, every pin's
   layer and shape, and the ten macros' places and orientations.
-- The whole-die run of the kit's V7, M8, M9 and V8 rules on R11's GDS
-  (``scripts/drc_rules.py``) had not finished after 50 minutes and gave no
-  counts. On R06's GDS, with the same grid, it gave 18 V7.M8.AUX.2 markers. A whole-die run of all 272 rules
+- The whole-die run of the kit's 40 V7, M8, M9 and V8 rules on R11's GDS
+  (``scripts/drc_rules.py``, about an hour) gave 18 markers, all V7.M8.AUX.2,
+  and none for any other rule, as on R06's GDS. A whole-die run of all 272 rules
   on R08's GDS was stopped after 143 minutes, still on the latch-up rule
   (ACTIVE.LUP.1, line 186 of the deck's 542). A run of every rule but that one
   on R09's GDS was stopped after 40 minutes at line 162. Neither gave counts. Sign-off's own DRC

@@ -34,9 +34,9 @@ Against release 1.0 it changes:
 - every signal pin is fixed where release 1.0 had it; `make compare-abstract` found the outline, all 333 pins
   and the ten macros' places unchanged
 
-The whole-die run of the kit's V7, M8, M9 and V8 rules on R11's GDS (`scripts/drc_rules.py`) had not finished
-after 50 minutes, when this section was written, and has given no counts yet. On R06's GDS, with the same grid, it
-gave 18 V7.M8.AUX.2 markers and none for any other rule. Sign-off's own DRC passed on its sample.
+The whole-die run of the kit's 40 V7, M8, M9 and V8 rules on R11's GDS (`scripts/drc_rules.py`, about an hour)
+gave 18 markers, all V7.M8.AUX.2, and none for any other rule, as on R06's GDS with the same grid. Sign-off's
+own DRC passed on its sample.
 
 `make handoff` builds every hand-off view from the final database into `build/handoff/`: the GDS, the LEF
 abstract, SS and FF Liberty (each corner in a session of its own), the final netlist, SPEF of each corner, the
@@ -76,7 +76,7 @@ and FF with 5% OCV, as sign-off's own reports give them.
 | Keep-out | 30 x 30 um at the north-east corner, no cells or M1 to M7 shapes | met, and open in the abstract |
 | Pins | streams west, results and AHB-Lite south, scan north | met, every signal pin where release 1.0 had it |
 | Routing layers | signals on M1 to M7, supplies on M8 and M9 | met |
-| Whole-die V7 to V8 rules of the kit's deck | no markers | 18 V7.M8.AUX.2 markers, every other rule 0 (R06 GDS, same grid); the run on R11's GDS has not finished |
+| Whole-die V7 to V8 rules of the kit's deck | no markers | 18 V7.M8.AUX.2 markers, every other rule 0 (R11 GDS) |
 | Coverage | 90% of lines and branches | 100% and 100% |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20; the own gate activity simulation refuses both survivors |
 
@@ -103,7 +103,8 @@ Weak points:
   than the port's reference register.
 - Hold at FF rests on 3 ps of allowance for sign-off's own extraction, measured on R05.
 - The whole-die rule runs cover the V7 to V8 rules only; runs of the whole deck were stopped unfinished after 40
-  and 143 minutes and gave no counts.
+  and 143 minutes and gave no counts. 18 V7.M8.AUX.2 markers remain: a 2-cut V7 under a horizontal M8 pad,
+  which the grid generator cannot align with the pad's ends.
 - The scan-enable tree's far leaves see slow edges, 284 ps at most in R11, from region nets that reach 32
   leaves each.
 - SRAM timing rests on the macros' typical-only views, and IR drop is fed over every M9 pin, since there is no
