@@ -403,3 +403,6 @@ clean:
 
 # Simulation checks, where the testbench side provides them
 -include sim.mk
+
+# Release 1.2's ECO on the spare cells
+include eco.mk
