@@ -329,7 +329,8 @@ Every output is left open. Instances are named ``spare_<group>_<cell>`` (for exa
 lists the place of each group.
 
 The clock pin of a spare flop is tied low with its data. To use the flop, you disconnect CLK from the tie net
-and connect it to the leaf net of the nearest ``core_clk`` register. In run R11 the nearest scan flop lay
+and connect it to the nearest leaf net of the clock that its logic runs on (``hclk`` for the register
+slave, ``core_clk`` elsewhere). In run R11 the nearest scan flop lay
 8.0 um from a spare flop on average and 31.5 um at most, measured between cell origins. The flop adds its pin (0.47 fF) and that wire to the leaf, and the timing run of the fix must show the
 skew that this costs. The flop stays off the scan chains, so the fix leaves it unscanned.
 
