@@ -292,14 +292,14 @@ Registers
 
 The registers are in the hclk domain and take 32-bit accesses only.
 
-====== ======= ====== ===================================================
+====== ======= ====== =================================================================
 Offset Name    Access Fields
-====== ======= ====== ===================================================
+====== ======= ====== =================================================================
 0x000  ID      RO     [7:0] lane count L (4 or 8), [31:8] block code 0x47504D
 0x004  MODE    RW     [2:0] N, reset value 6, other bits read 0
 0x008  CU_SIZE WO     [1:0] log2(W/8), [3:2] log2(H/8), reads return 0
-0x00C  STATUS  RO     [0] desc_free, [1] core_up, [2] busy
-====== ======= ====== ===================================================
+0x00C  STATUS  RO     [0] desc_free, [1] core_up, [2] busy, [3] error, other bits read 0
+====== ======= ====== =================================================================
 
 A MODE write uses ``hwdata[2:0]`` and a CU_SIZE write uses ``hwdata[3:0]``.
 Higher bits of ``hwdata`` are ignored.
@@ -324,11 +324,22 @@ Higher bits of ``hwdata`` are ignored.
        until the result of every accepted CU has transferred on ``res_*``.
        It falls within five hclk edges after the last such transfer. A core
        reset clears it within five hclk edges after ``core_rst_n`` falls.
+   * - error
+     - From release 1.2. The block has given an ERROR response to a
+       transfer since the later of the last bus reset and the last STATUS
+       read that got OKAY. Such a read returns in ``hrdata[3]`` the flag as
+       it stood at the end of its address phase and clears it at that same
+       edge. Bus responses gives the edge at which an ERROR sets it. In
+       releases 1.1 and 1.0 bit 3 reads 0.
 
 Writing CU_SIZE hands the descriptor {N, W, H} to the core, with N taken
 from MODE at the edge that accepts the write. The 14 legal sizes are W and H
 from 8 to 64 with neither more than four times the other, so every value of
 ``hwdata[3:0]`` is legal except 64x8 (0x3) and 8x64 (0xC).
+
+With the error flag, driver software can check a burst of register accesses
+with one read. You issue the accesses and then read STATUS once. error = 1
+means that at least one of them got ERROR since the previous STATUS read.
 
 Bus responses
 -------------
@@ -404,6 +415,13 @@ A transfer whose address phase falls in the last cycle of an ERROR response
 is taken as usual. A master that wants to cancel it drives IDLE in that
 cycle, as AHB-Lite allows.
 
+Every ERROR in the table of accesses sets STATUS.error at the hclk edge that
+ends the first cycle of its response (the cycle with ``hreadyout`` = 0 and
+``hresp`` = 1). For a zero-wait ERROR that is the cycle after the address
+phase, and for a write the cycle after the wait state. No transfer is taken
+in that cycle, because ``hreadyout`` is 0. OKAY responses leave the flag as it
+is, except that a STATUS read that gets OKAY clears it.
+
 Requests that meet
 ------------------
 
@@ -431,6 +449,26 @@ Requests that meet
      - busy = 1 and desc_free = 0.
    * - MODE read right after a MODE write
      - The new value after OKAY, the old value after ERROR.
+   * - STATUS read in the last cycle of an ERROR response
+     - The flag was set at the start of that cycle, so the read returns
+       error = 1 for that ERROR and clears the flag.
+   * - MODE or CU_SIZE write with a bad value, then a STATUS read at once
+     - The read can be taken no earlier than the last cycle of the write's
+       ERROR response. It returns error = 1 and clears the flag.
+   * - STATUS read that gets ERROR on its size
+     - The read returns no data and does not clear the flag. Its own ERROR
+       sets the flag at the edge after the one that takes the read, like any
+       other zero-wait ERROR.
+   * - STATUS.error set and cleared at one edge
+     - This cannot happen. An ERROR sets the flag only while ``hreadyout`` is
+       0, and a STATUS read is taken only while it is 1. The only ERROR that
+       can begin at the edge that takes a STATUS read is that read's own,
+       and a read that gets ERROR does not clear. The flag's logic gives
+       the set priority all the same. Clear priority would behave exactly
+       alike, because a set needs ``hreadyout`` at 0 and a clear needs it at
+       1, so neither order can lose an ERROR.
+   * - STATUS read in the first hclk cycle after ``hresetn`` rises
+     - error = 0. See Bus reset.
    * - ``res_ready`` low with results waiting
      - Results wait in order, then the pipeline and the streams stop. See
        Result.
@@ -476,6 +514,11 @@ each domain, so it reaches the logic at a clock edge in both directions.
        hclk edge after the fall up to and including the 4th hclk edge after
        the rise. A write checked at the 2nd edge after the fall or earlier
        gets OKAY and is dropped with the rest.
+   * - STATUS.error
+     - Neither set nor cleared by the core reset itself. The ERROR responses
+       of the CU_SIZE writes above set it like any other ERROR. A STATUS read
+       in the first hclk cycle after the hclk copy is released returns the
+       flag as the accesses before it left it.
    * - MODE, ID, bus responses
      - Unchanged. Every other access works as usual during a core reset.
 
@@ -516,6 +559,11 @@ Bus reset
    * - STATUS
      - desc_free, core_up and busy keep their meaning, since none of them
        is reset by ``hresetn``.
+   * - STATUS.error
+     - 0 from the first hclk edge at which ``hresetn`` is sampled low. An
+       ERROR response that the reset abandons does not set it, even when
+       ``hresetn`` is first sampled low at the edge that would end the
+       response's first cycle.
 
 The block serves a transfer whose address phase is in the first hclk cycle
 after ``hresetn`` rises. A MODE write there takes effect, and a read of MODE
@@ -524,10 +572,14 @@ right after it returns the new value.
 Scan mode
 ---------
 
-In scan mode ``test_mode`` is 1, every flop but the reset synchronizers' is on
-one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` = 1
-shifts. ``scan_en`` may change between shift and capture at the 100 MHz shift
-rate. Scan mode times it like the other inputs, within 0 to 2.0 ns of
-``core_clk``. The reset pins then reach the logic directly, and the SRAMs are not
-on the chains. In functional mode both ``test_mode`` and ``scan_en`` must be
-0.
+In scan mode ``test_mode`` is 1, every flop but the reset synchronizers' and
+the spare flops is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``,
+and ``scan_en`` = 1 shifts. ``scan_en`` may change between shift and capture
+at the 100 MHz shift rate. Scan mode times it like the other inputs, within 0
+to 2.0 ns of ``core_clk``. The reset pins then reach the logic directly, and
+the SRAMs are not on the chains. In functional mode both ``test_mode`` and
+``scan_en`` must be 0.
+
+From release 1.2 STATUS.error is held in one of the spare flops, which the
+metal-only change of that release wired into the register slave. A spare flop
+has no scan input, so the flag is on no chain.

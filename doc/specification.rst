@@ -290,7 +290,8 @@ asynchronous reset.
 The hclk domain uses it directly as a synchronous reset, so the block serves
 a transfer in the first cycle after it rises. Timing constrains it against
 ``hclk`` like the other bus inputs (1.0 ns maximum input delay). It resets
-MODE and the bus response, but not the handshake source.
+MODE, the bus response and (from release 1.2) STATUS.error, but not the
+handshake source.
 
 A descriptor crosses from hclk to ``core_clk`` by a four-phase handshake of
 level signals with held data. The source raises its request only while the
@@ -538,3 +539,9 @@ unchanged, and release 1.0's final netlist proves equal to the changed RTL
 register by register. Synthesis of the changed RTL gives a different netlist,
 which release 1.1 lays out. The figures before and after are in the clone
 record (runs/clones.rst, section Position sets after freeze).
+
+Release 1.2 adds STATUS.error (Hosur-GPM interface, section Registers) and
+leaves the frozen RTL as it is, so that make still rebuilds release 1.1. The
+change is a patch that make applies to a copy of the RTL. The layout is
+release 1.1's, changed in metal only on its spare cells (Release 1.2
+metal-only ECO).
