@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+"""Compare the rule counts of one DRC window before and after an ECO; the ECO may add no marker."""
+
+import argparse
+import sys
+from pathlib import Path
+
+
+def read_counts(path):
+    counts = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2 or not fields[1].isdigit():
+            sys.exit(f"drc_compare: unparsed line in {path}: {line!r}")
+        counts[fields[0]] = int(fields[1])
+    if not counts:
+        sys.exit(f"drc_compare: no rule in {path}")
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("base", help="counts of the released stream")
+    parser.add_argument("changed", help="counts of the stream after the ECO")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    base = read_counts(args.base)
+    changed = read_counts(args.changed)
+    if set(base) != set(changed):
+        sys.exit(f"drc_compare: the runs checked different rules: {sorted(set(base) ^ set(changed))}")
+    lines = [f"{'rule':<16} {'base':>6} {'eco':>6}"]
+    added = []
+    for rule in base:
+        if base[rule] or changed[rule]:
+            lines.append(f"{rule:<16} {base[rule]:>6} {changed[rule]:>6}")
+        if changed[rule] > base[rule]:
+            added.append(rule)
+    lines.append(f"{len(base)} rules, {sum(base.values())} markers before and {sum(changed.values())} after")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    for line in lines:
+        print(f"drc_compare: {line}")
+    if added:
+        print(f"drc_compare: FAIL the ECO adds markers of {', '.join(added)}")
+        return 1
+    print("drc_compare: the ECO adds no marker")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
