@@ -134,14 +134,15 @@ $(RUN)/final/gpm.odb: $(RUN)/final/key
 	@grep -E '^(clock|timing):' $(RUN)/final/final.log
 
 # Hand-off views, each written from the final database in a session of its own
-VIEWS = $(RUN)/views
+FINAL_DIR ?= $(RUN)/final
+VIEWS ?= $(RUN)/views
 GDS_FILES = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 gds: $(RUN)/final/gpm.gds
 lef: $(VIEWS)/gpm.lef
 liberty: $(VIEWS)/gpm_SS.lib $(VIEWS)/gpm_FF.lib
-spef: $(RUN)/final/gpm.odb
-netlist: $(RUN)/final/gpm.odb
+spef: $(FINAL_DIR)/gpm.odb
+netlist: $(FINAL_DIR)/gpm.odb
 sdc: $(VIEWS)/gpm_func.sdc $(VIEWS)/gpm_scan.sdc
 views: gds lef liberty sdc
 
@@ -152,15 +153,15 @@ $(RUN)/final/gpm.gds: $(RUN)/final/gpm.odb scripts/stream_gds.py
 	  || (tail -20 $(RUN)/final/gds.log; exit 1)
 	@grep -E '^(stream|FAIL)' $(RUN)/final/gds.log
 
-$(VIEWS)/gpm.lef: $(RUN)/final/gpm.odb flow/views.tcl
+$(VIEWS)/gpm.lef: $(FINAL_DIR)/gpm.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
-	RESULTS_DIR=$(VIEWS) INPUT_DB=$(RUN)/final/gpm.odb VIEW=lef VIEW_FILE=$@ \
+	RESULTS_DIR=$(VIEWS) INPUT_DB=$(FINAL_DIR)/gpm.odb VIEW=lef VIEW_FILE=$@ \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS)/lef.log 2>&1 || (tail -20 $(VIEWS)/lef.log; exit 1)
 
-$(VIEWS)/gpm_func.sdc $(VIEWS)/gpm_scan.sdc: $(VIEWS)/gpm_%.sdc: $(RUN)/final/gpm.odb flow/views.tcl $(SDC_FILES)
+$(VIEWS)/gpm_func.sdc $(VIEWS)/gpm_scan.sdc: $(VIEWS)/gpm_%.sdc: $(FINAL_DIR)/gpm.odb flow/views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS)
-	RESULTS_DIR=$(VIEWS) INPUT_DB=$(RUN)/final/gpm.odb VIEW=sdc VIEW_FILE=$@ \
-	  VIEW_SDC=constraints/$*/gpm.sdc SPEF_FILE=$(RUN)/final/gpm_SS.spef \
+	RESULTS_DIR=$(VIEWS) INPUT_DB=$(FINAL_DIR)/gpm.odb VIEW=sdc VIEW_FILE=$@ \
+	  VIEW_SDC=constraints/$*/gpm.sdc SPEF_FILE=$(FINAL_DIR)/gpm_SS.spef \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/sdc_$*.log; exit 1)
 
 # The timing models take their inputs' drive from the parent, so their SDC has no driving cell
@@ -168,8 +169,8 @@ $(VIEWS)/model.sdc: $(VIEWS)/gpm_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS)/gpm_SS.lib $(VIEWS)/gpm_FF.lib: $(VIEWS)/gpm_%.lib: $(VIEWS)/model.sdc flow/views.tcl
-	RESULTS_DIR=$(VIEWS) INPUT_DB=$(RUN)/final/gpm.odb VIEW=liberty VIEW_FILE=$@ CORNER=$* \
-	  VIEW_SDC=$(VIEWS)/model.sdc SPEF_FILE=$(RUN)/final/gpm_$*.spef \
+	RESULTS_DIR=$(VIEWS) INPUT_DB=$(FINAL_DIR)/gpm.odb VIEW=liberty VIEW_FILE=$@ CORNER=$* \
+	  VIEW_SDC=$(VIEWS)/model.sdc SPEF_FILE=$(FINAL_DIR)/gpm_$*.spef \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS)/liberty_$*.log 2>&1 || (tail -20 $(VIEWS)/liberty_$*.log; exit 1)
 
 # Pictures of the placed and the routed design, drawn without the power grid so that the cells show
@@ -205,14 +206,15 @@ equiv: $(RUN)/place/gpm.odb
 	cd $(EQUIV_DIR) && $(EQUIV) job.yml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
 # Prove the final netlist equal to the RTL register by register, with scan_en at 0 and the scan outputs taken off
-EQUIV_FINAL_DIR = $(realpath build)/equiv-final
+EQUIV_FINAL_DIR ?= $(realpath build)/equiv-final
 EQUIV_FINAL_NETLIST ?= $(RUN)/final/gpm.v
+EQUIV_FINAL_RTL ?= $(RTL_SOURCES)
 
 .PHONY: equiv-final
 equiv-final: $(RUN)/final/gpm.odb
 	@rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
 	@echo "equiv-final: reference of the RTL"
-	$(EQUIV_REFERENCE) -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_SOURCES) \
+	$(EQUIV_REFERENCE) -o $(EQUIV_FINAL_DIR)/in/ref.v $(EQUIV_FINAL_RTL) \
 	  > $(EQUIV_FINAL_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_FINAL_DIR)/reference.log; exit 1)
 	$(PYTHON) scripts/strip_ports.py $(EQUIV_FINAL_NETLIST) scan_out --out $(EQUIV_FINAL_DIR)/in/gpm.v
 	cp -r $(RUN)/synth/stages $(EQUIV_FINAL_DIR)/in/stages
@@ -285,7 +287,7 @@ compare-abstract: $(VIEWS)/gpm.lef
 	@test -s "$(REFERENCE_LEF)" || { echo "compare-abstract: give REFERENCE_LEF, the abstract to compare with"; exit 1; }
 	@test -s "$(REFERENCE_DEF)" || { echo "compare-abstract: give REFERENCE_DEF, the final DEF of the same release"; exit 1; }
 	$(PYTHON) scripts/compare_abstract.py $(REFERENCE_LEF) $(VIEWS)/gpm.lef \
-	  --def $(REFERENCE_DEF) $(RUN)/final/gpm.def --macros $(MACRO_MASTERS)
+	  --def $(REFERENCE_DEF) $(FINAL_DIR)/gpm.def --macros $(MACRO_MASTERS)
 
 # Testbench, design and lock checks
 bench:
@@ -310,8 +312,8 @@ FINAL_CHECKS += "$(MAKE) --no-print-directory shift-sim NETLIST=$(RUN)/final/gpm
   "$(MAKE) --no-print-directory gate-sim-fail"
 endif
 
-# Rebuild every result, run the sign-off command in full, then the own checks
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# Rebuild every result, run the sign-off command in full, then the own checks, first for release
+# 1.1's database and then for the ECO built on it (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff: final views
 	@failed=0; \
 	echo "signoff: signoff run $(SIGNOFF_CONFIG) --out build/signoff-full"; \
@@ -320,6 +322,15 @@ signoff: final views
 	  echo "signoff: $$check"; \
 	  $$check || { echo "signoff: failed: $$check"; failed=$$((failed + 1)); }; \
 	done; \
+	echo "signoff: make eco-build"; \
+	if $(MAKE) --no-print-directory eco-build; then \
+	  echo "signoff: signoff run $(ECO_CONFIG) --out build/signoff-$(ECO_NAME)"; \
+	  signoff run $(ECO_CONFIG) --out build/signoff-$(ECO_NAME) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	  for check in $(ECO_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    $$check || { echo "signoff: failed: $$check"; failed=$$((failed + 1)); }; \
+	  done; \
+	else echo "signoff: failed: make eco-build"; failed=$$((failed + 1)); fi; \
 	echo "signoff: $$failed failed"; test $$failed -eq 0
 
 # Slack and limits only, between layouts
@@ -353,7 +364,7 @@ bench-full:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff-bench-full
 
 # Everything that CI runs, each step tried even after a failure
-CI_STEPS = model-test check-tests bench-full place equiv early check check-fail
+CI_STEPS = model-test check-tests bench-full eco-bench place equiv early check check-fail
 ifneq ($(wildcard sim.mk),)
 CI_STEPS += gate-sim gate-sim-fail
 endif
@@ -367,20 +378,25 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Hand-off folder for chip integration, copied from the views and the final database
+# Hand-off folder for chip integration, copied from the views and the final database of the release
+# Release 1.2 hands off the ECO's database.
 HANDOFF ?= build/handoff
+HANDOFF_FROM ?= $(ECO_RUN)
 HANDOFF_FILES = gpm.gds gpm.lef gpm_SS.lib gpm_FF.lib gpm.v gpm_SS.spef gpm_FF.spef gpm_func.sdc gpm_scan.sdc \
   clones.rst
 READBACK_DIR ?= $(HANDOFF)
 READBACK_OUT ?= build/readback
 READBACK_CORNERS = SS FF
 
-.PHONY: handoff readback
+.PHONY: handoff handoff-views readback
 
-handoff: gds lef liberty sdc netlist spef
-	@echo "handoff: copying the views into $(HANDOFF)"
+handoff:
+	@$(MAKE) --no-print-directory handoff-views FINAL_DIR=$(HANDOFF_FROM) VIEWS=$(HANDOFF_FROM)/views
+
+handoff-views: $(FINAL_DIR)/gpm.gds lef liberty sdc netlist spef
+	@echo "handoff: copying the views of $(FINAL_DIR) into $(HANDOFF)"
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(RUN)/final/gpm.gds $(RUN)/final/gpm.v $(RUN)/final/gpm_SS.spef $(RUN)/final/gpm_FF.spef \
+	cp $(FINAL_DIR)/gpm.gds $(FINAL_DIR)/gpm.v $(FINAL_DIR)/gpm_SS.spef $(FINAL_DIR)/gpm_FF.spef \
 	  $(VIEWS)/gpm.lef $(VIEWS)/gpm_SS.lib $(VIEWS)/gpm_FF.lib $(VIEWS)/gpm_func.sdc $(VIEWS)/gpm_scan.sdc \
 	  runs/clones.rst $(HANDOFF)/
 	$(MAKE) --no-print-directory readback READBACK_DIR=$(HANDOFF)

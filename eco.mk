@@ -42,7 +42,7 @@ $(ECO_COPY)/synth/gpm.v: $(ECO_COPY)/synth/key
 
 # Lock, design and testbench of the patched copy
 eco-bench: $(ECO_COPY)/design.json
-	signoff run $(ECO_CONFIG) -D copy=$(ECO_COPY) --only lock,design,bench --out build/signoff-$(notdir $(ECO_COPY))-bench
+	signoff run $(ECO_CONFIG) -D copy=$(ECO_COPY) --only lock,design,bench -j $(CI_JOBS) --out build/signoff-$(notdir $(ECO_COPY))-bench
 
 # Wire the flag on the spare cells of the final database, and route what changed
 ECO_EDIT = $(ECO_RUN)-edit
@@ -83,3 +83,99 @@ $(ECO_RUN)/gpm.gds: $(ECO_RUN)/gpm.odb scripts/stream_gds.py
 	  --lef $(LEFS) --gds $(GDS_FILES) --black-box $(MACRO_MASTERS) --out $@ > $(ECO_RUN)/gds.log 2>&1 \
 	  || (tail -20 $(ECO_RUN)/gds.log; exit 1)
 	@grep -E '^(stream|FAIL)' $(ECO_RUN)/gds.log
+
+# Checks of the ECO
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+KIT_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
+ECO_MASK = $(ECO_RUN)/mask
+ECO_DRC_MARGIN ?= 5
+ECO_DRC_THREADS ?= 4
+R11_DEF_SHA256 = d5a653e3079489b1e0346788fb024d23cc876db99b5eab67d3d7aa5d2c1d9ee1
+
+.PHONY: base-def eco-figures mask-diff mask-diff-fail eco-drc eco-drc-sample eco-equiv eco-abstract
+
+# Release 1.1's final DEF, rebuilt from the committed files, must equal run R11's byte for byte
+base-def: $(RUN)/final/gpm.odb
+	@sum=$$(sha256sum $(RUN)/final/gpm.def | cut -d' ' -f1); \
+	echo "base-def: $(RUN)/final/gpm.def sha256 $$sum"; \
+	echo "base-def: run R11's final DEF sha256 $(R11_DEF_SHA256)"; \
+	test "$$sum" = "$(R11_DEF_SHA256)" || { echo "base-def: the rebuilt DEF differs from R11's"; exit 1; }
+
+# Spare cells used, nets cut, added and rerouted, and wire added
+eco-figures: $(ECO_RUN)/gpm.odb
+	$(PYTHON) scripts/eco_figures.py $(RUN)/final/gpm.def $(ECO_RUN)/gpm.def --out $(ECO_RUN)/eco_figures.txt
+
+# XOR the ECO's stream with release 1.1's, layer by layer
+mask-diff: $(ECO_RUN)/gpm.gds $(RUN)/final/gpm.gds
+	@mkdir -p $(ECO_MASK)
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py $(RUN)/final/gpm.gds $(ECO_RUN)/gpm.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(ECO_MASK)/layers.txt --window $(ECO_MASK)/window.txt
+
+# The same comparison must refuse a copy with a gate shape and a moved cell in the changed region
+mask-diff-fail:
+	@test -s $(ECO_MASK)/window.txt || { echo "mask-diff-fail: run make mask-diff first"; exit 1; }
+	window="$$(awk -v m=$(ECO_DRC_MARGIN) '{printf "%.3f %.3f %.3f %.3f", \
+	  ($$1 > m ? $$1 - m : 0), ($$2 > m ? $$2 - m : 0), $$3 + m, $$4 + m}' $(ECO_MASK)/window.txt)"; \
+	$(KLAYOUT_PYTHON) scripts/spoil_gds.py $(RUN)/final/gpm.gds --window $$window --clip-only \
+	  --out $(ECO_MASK)/base_window.gds && \
+	$(KLAYOUT_PYTHON) scripts/spoil_gds.py $(ECO_RUN)/gpm.gds --window $$window --out $(ECO_MASK)/spoiled.gds
+	! $(KLAYOUT_PYTHON) scripts/mask_diff.py $(ECO_MASK)/base_window.gds $(ECO_MASK)/spoiled.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(ECO_MASK)/spoiled.txt > $(ECO_MASK)/spoiled.log
+	grep -q "FAIL layer GATE differs" $(ECO_MASK)/spoiled.log
+	grep -q "FAIL 1 cell instances removed or moved, 1 added or moved" $(ECO_MASK)/spoiled.log
+	@echo "mask-diff-fail: the comparison refused the gate shape and the moved cell"
+
+# Run the kit's rules of every changed layer over the changed region and a margin, on both streams
+eco-drc:
+	@test -s $(ECO_MASK)/layers.txt || { echo "eco-drc: run make mask-diff first"; exit 1; }
+	window="$$(awk -v m=$(ECO_DRC_MARGIN) '{printf "%.3f %.3f %.3f %.3f", \
+	  ($$1 > m ? $$1 - m : 0), ($$2 > m ? $$2 - m : 0), $$3 + m, $$4 + m}' $(ECO_MASK)/window.txt)"; \
+	rules="$$(awk 'NR > 1 && $$1 ~ /^[MV][0-9]$$/ {printf "%s.* ", $$1}' $(ECO_MASK)/layers.txt)"; \
+	test -n "$$rules" || { echo "eco-drc: no changed metal or via layer"; exit 1; }; \
+	echo "eco-drc: rules $$rules over $$window um"; \
+	for side in base eco; do \
+	  gds=$$(test $$side = base && echo $(RUN)/final/gpm.gds || echo $(ECO_RUN)/gpm.gds); \
+	  rm -f $(ECO_RUN)/drc-$$side/counts.txt; \
+	  $(KLAYOUT_PYTHON) scripts/drc_rules.py $$gds --deck $(KIT_DECK) --rules $$rules --window $$window \
+	    --threads $(ECO_DRC_THREADS) --out $(ECO_RUN)/drc-$$side > $(ECO_RUN)/drc-$$side.log 2>&1 & \
+	done; wait; \
+	for side in base eco; do \
+	  test -s $(ECO_RUN)/drc-$$side/counts.txt || { tail -5 $(ECO_RUN)/drc-$$side.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/drc_compare.py $(ECO_RUN)/drc-base/counts.txt $(ECO_RUN)/drc-eco/counts.txt \
+	  --out $(ECO_RUN)/drc_compare.txt
+
+# Which of sign-off's DRC windows covered the changed region
+eco-drc-sample:
+	$(KLAYOUT_PYTHON) scripts/drc_sample.py build/signoff-$(ECO_NAME)/drc $(ECO_MASK)/window.txt
+
+# Prove the ECO's netlist equal to the patched RTL register by register
+eco-equiv: $(ECO_RUN)/gpm.odb $(ECO_COPY)/design.json
+	@$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(ECO_RUN)/gpm.v \
+	  EQUIV_FINAL_RTL="$$(sed -e 's|//.*||' $(ECO_COPY)/rtl/files.f)" EQUIV_FINAL_DIR=$(realpath build)/equiv-$(ECO_NAME)
+
+# The ECO's abstract against release 1.1's
+eco-abstract: $(ECO_RUN)/gpm.odb
+	@$(MAKE) --no-print-directory lef
+	@$(MAKE) --no-print-directory compare-abstract FINAL_DIR=$(ECO_RUN) VIEWS=$(ECO_RUN)/views \
+	  REFERENCE_LEF=$(VIEWS)/gpm.lef REFERENCE_DEF=$(RUN)/final/gpm.def
+
+# Everything that the ECO's sign-off reads
+.PHONY: eco-build
+eco-build: eco-synth eco-layout eco-gds
+
+# Own checks of the ECO, each tried even after a failure
+ECO_CHECKS = \
+  "$(MAKE) --no-print-directory base-def" \
+  "$(MAKE) --no-print-directory eco-figures" \
+  "$(MAKE) --no-print-directory eco-equiv" \
+  "$(MAKE) --no-print-directory eco-abstract" \
+  "$(MAKE) --no-print-directory mask-diff" \
+  "$(MAKE) --no-print-directory mask-diff-fail" \
+  "$(MAKE) --no-print-directory eco-drc" \
+  "$(MAKE) --no-print-directory eco-drc-sample"
+ifneq ($(wildcard sim.mk),)
+ECO_CHECKS += "$(MAKE) --no-print-directory shift-sim NETLIST=$(ECO_RUN)/gpm.v SIM_OUT=build/sim-$(ECO_NAME)" \
+  "$(MAKE) --no-print-directory reset-sim NETLIST=$(ECO_RUN)/gpm.v RESET_RTL_FILES=$(ECO_COPY)/rtl/files.f \
+    SIM_OUT=build/sim-$(ECO_NAME)"
+endif

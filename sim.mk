@@ -4,6 +4,7 @@ SIM_OUT ?= build/sim
 SIM_JOBS ?= 4
 NETLIST ?= $(RUN)/place/gpm.v
 SCAN_CHAINS ?= $(dir $(NETLIST))scan_chains.txt
+RESET_RTL_FILES ?= $(RTL_FILES)
 
 .PHONY: shift-sim reset-sim gate-sim gate-sim-fail coverage mutants gatesim
 
@@ -14,7 +15,7 @@ shift-sim:
 
 # Reset the RTL and a netlist from an unknown state
 reset-sim:
-	$(PYTHON) scripts/reset_sim.py --rtl $(RTL_FILES) --out $(SIM_OUT)/reset-rtl --command '$(SIM_RTL)'
+	$(PYTHON) scripts/reset_sim.py --rtl $(RESET_RTL_FILES) --out $(SIM_OUT)/reset-rtl --command '$(SIM_RTL)'
 	$(PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --out $(SIM_OUT)/reset-netlist --command '$(SIM_NETLIST)'
 
 # Count the edges of every gated clock of the RTL through each bench run

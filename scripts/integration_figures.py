@@ -288,6 +288,8 @@ def main():
     parser.add_argument("--run", required=True, help="run name for the captions, such as R05")
     parser.add_argument("--commit", required=True, help="commit of the run, for the captions")
     parser.add_argument("--build", default="build/gpm", help="build folder of the layout")
+    parser.add_argument("--final", help="folder of the final database, by default BUILD/final")
+    parser.add_argument("--views", help="folder of the timing models, by default BUILD/views")
     parser.add_argument("--signoff", default="build/signoff-full", help="output folder of the sign-off run")
     parser.add_argument("--shift-log", default="build/sim/shift/shift.log")
     parser.add_argument("--config", default="signoff/gpm.toml")
@@ -295,6 +297,8 @@ def main():
     args = parser.parse_args()
 
     build = Path(args.build)
+    final = Path(args.final) if args.final else build / "final"
+    views = Path(args.views) if args.views else build / "views"
     signoff = Path(args.signoff)
     run = f"run {args.run}, commit {args.commit}"
     out = []
@@ -302,7 +306,7 @@ def main():
     # Check that sign-off judged this build
     progress(f"reading {signoff / 'report.json'}")
     report = json.loads((signoff / "report.json").read_text())
-    def_path = build / "final" / "gpm.def"
+    def_path = final / "gpm.def"
     recorded = report["inputs"].get(str(def_path))
     if recorded != sha256(def_path):
         print(f"figures: FAIL the sign-off run in {signoff} did not judge {def_path}", file=sys.stderr)
@@ -404,7 +408,7 @@ def main():
                      ["Group", "mW", "Share"], rows))
 
     # Clock arrival at the registers and SRAMs
-    clock_report = build / "final" / "clock.rpt"
+    clock_report = final / "clock.rpt"
     progress(f"reading {clock_report}")
     latencies = read_clock_report(clock_report)
     rows = []
@@ -421,7 +425,7 @@ def main():
     model_rows = []
     unarced = None
     for corner in CORNERS:
-        path = build / "views" / f"gpm_{corner}.lib"
+        path = views / f"gpm_{corner}.lib"
         progress(f"reading {path}")
         model, templates = read_liberty(path)
         counts = {}
@@ -475,13 +479,13 @@ def main():
                          ["Interface", "Dir", "Budget (ns)", "Setup SS", "Setup FF", "Hold SS", "Hold FF"], rows))
 
     # Scan chains
-    chains_path = build / "final" / "scan_chains.txt"
+    chains_path = final / "scan_chains.txt"
     progress(f"reading {chains_path} and {args.shift_log}")
     lengths = {int(match.group(1)): int(match.group(2))
                for match in re.finditer(r"^chain (\d+) length (\d+)", chains_path.read_text(), re.M)}
     # Take the shift result only if it ran on this build's netlist
     shift_log = Path(args.shift_log)
-    netlist = build / "final" / "gpm.v"
+    netlist = final / "gpm.v"
     file_list = shift_log.parent / "files.f"
     shift = ""
     if shift_log.is_file() and file_list.is_file() and str(netlist) in file_list.read_text().split() \
