@@ -4,8 +4,14 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. Every fault below was shown with a
 failing case, and the design carries its fix. Rows DR-13 to DR-15 come from a
-second reading of the plan, about resets and status. The last column names
-the testbench run (``+test=NAME``) or the flow check that covers the row.
+second reading of the plan, about resets and status. Rows DR-16 to DR-20
+come from an independent reading of release 1.2's change and its edit plan,
+which also compared the flag's and ``read_data[3]``'s next states with the
+patched RTL over all 2^25 values of their inputs and registers, unreachable
+states included, and ran the host beside the planned gates for 20,000 random
+transfers with both resets. That reading found no fault in the RTL change or
+the gates. The last column names the testbench run (``+test=NAME``) or the
+flow check that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +192,51 @@ the testbench run (``+test=NAME``) or the flow check that covers the row.
        core busy flag, which rises no later than the acknowledge.
      - test=ahb (STATUS read in the transfer after a CU_SIZE OKAY, and
        polled until the result has transferred).
+   * - DR-16
+     - medium
+     - Release 1.2 came without a testbench change. Release 1.1's bench on
+       the patched RTL stopped at "STATUS after illegal CU_SIZE writes:
+       expected 00000003, saw 0000000b", which is the correct new value, and
+       none of the flag's cases was tested.
+     - ``eco/eco1_tb.patch`` keeps the bench's own flag from the responses
+       that it sees and checks bit 3 and bits 31:4 of every STATUS read, and
+       adds directed cases to the existing runs.
+     - test=ahb (every kind of ERROR, a STATUS read in the last ERROR cycle,
+       a STATUS read with hsize 1), test=bus_reset, test=core_reset and
+       test=handshake, all on the patched copy (``make eco-bench``).
+   * - DR-17
+     - low
+     - The interface said that set and clear never meet at one edge and then
+       that clearing first would drop an ERROR. A STATUS read with hsize 1
+       taken at edge E begins its own ERROR at E, so it does not clear, and
+       the set follows at E+1 with ``bus_ready`` at 0, so no clear can meet it.
+       Either order gives the same next state.
+     - The row now says that set has priority and that clear priority would
+       behave exactly alike.
+     - test=ahb (a STATUS read with hsize 1 while the flag is set, then an
+       OKAY read).
+   * - DR-18
+     - low
+     - The edit plan gave group 02 at 12.6 um and group 03 at 37 um from the
+       host flops, figures of an earlier run of the script that counted only
+       ``bus_error`` and ``bus_ready``. The script takes 34 flops and gives
+       14.6 and 39.3 um.
+     - The plan quotes the lines of the release run's log.
+     - ``make eco-layout`` prints the groups, distances and the hclk leaf.
+   * - DR-19
+     - low
+     - The ECO's sign-off configuration had no ``[frozen]`` table and no
+       targets of its own, so a moved cell or a rerouted neighbour would have
+       passed.
+     - ``[frozen]`` keeps base layers, pins, pin order, outline, ports and
+       the grid-only layers V7 to M9 against R11's final DEF, and goals hold
+       cells added, removed, resized and moved at 0 and rerouted nets at the
+       plan's 22.
+     - Sign-off's frozen and goals checks on ``signoff/gpm_eco1.toml``.
+   * - DR-20
+     - low
+     - The reset table of the integration notes still gave release 1.1's bus
+       domain: it said neither that ``hresetn`` clears STATUS.error nor that a
+       core reset keeps it.
+     - The table gives both.
+     - test=bus_reset and test=core_reset on the patched copy.

@@ -596,14 +596,14 @@ it is in reset. The Hosur-GPM interface gives every edge count in full in its se
        ``res_valid`` are 0 throughout.
      - The ``hclk`` copy of the reset is asserted from the 2nd ``hclk`` edge after the fall to the 4th after
        the rise. It clears the held descriptor, STATUS.core_up reads 0 and CU_SIZE writes get ERROR. MODE,
-       ID and every other access are unchanged.
+       ID and every other access are unchanged. STATUS.error (release 1.2) is kept, and those ERRORs set it.
      - The first CU_SIZE write that can be accepted is checked at the 5th ``hclk`` edge after the rise. Both
        streams restart at a CU boundary, with the first beat of a CU written after the reset.
    * - ``hresetn``
      - Unchanged. A CU_SIZE write answered OKAY before the reset is delivered exactly once, and queued CUs
        finish and deliver their results.
      - From the first edge that samples it low, ``hreadyout`` is 1, ``hresp`` is 0, a transfer in progress
-       is abandoned and none is served. MODE returns to 6.
+       is abandoned and none is served. MODE returns to 6, and STATUS.error (release 1.2) clears.
      - A transfer whose address phase is in the first ``hclk`` cycle after the rise is served.
 
 In scan mode both reset synchronizers pass ``core_rst_n`` straight through to the logic.
