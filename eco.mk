@@ -143,6 +143,7 @@ eco-drc:
 	  test -s $(ECO_RUN)/drc-$$side/counts.txt || { tail -5 $(ECO_RUN)/drc-$$side.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/drc_compare.py $(ECO_RUN)/drc-base/counts.txt $(ECO_RUN)/drc-eco/counts.txt \
+	  --reports $(ECO_RUN)/drc-base/report.lyrdb $(ECO_RUN)/drc-eco/report.lyrdb \
 	  --out $(ECO_RUN)/drc_compare.txt
 
 # Which of sign-off's DRC windows covered the changed region

@@ -97,3 +97,14 @@ The change touches 22 nets, and only these may be rerouted:
 - The tie nets ``spare_02_high``, ``spare_02_low``, ``spare_03_high`` and
   ``spare_03_low``, which lose the inputs that now carry logic. The XOR2's B
   input moves from the low tie to the high one.
+
+The script drops the old wires of these nets and routes them alone, with the
+rest of the routing loaded as it stands. The router takes the touched nets
+first and keeps them away from their neighbours where it can. The kit's deck
+flags two wires on adjacent M4 to M7 tracks that run side by side for less
+than 44 nm or end tip to tip closer than 40 nm, rules that the router does not
+model. A first routing without that preference added two short runs next to
+old wires (M4.S.5), and a rule of triple spacing on the touched nets made the
+router move eight untouched neighbours and still added a tip-to-tip marker
+(M4.S.3). Routed first, the touched nets add no marker, and no other net
+moves.

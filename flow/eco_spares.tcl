@@ -276,7 +276,13 @@ set list [open $results/touched_nets.txt w]
 puts $list [join $touched "\n"]
 close $list
 global_route -end_incremental -congestion_report_file $results/congestion.rpt
-detailed_route -output_drc $results/route_drc.rpt -verbose 1
+
+# Route the touched nets first, away from their neighbours
+# The kit's deck flags short parallel runs and close tips of wires on adjacent
+# M4 to M7 tracks, which the router does not model. A plain route added two
+# such runs next to old wires, and a wider spacing rule on these nets made the
+# router move untouched neighbours.
+detailed_route -output_drc $results/route_drc.rpt -verbose 1 -first_nets $touched
 set antennas [check_antennas -report_file $results/antenna.rpt]
 puts "eco: $antennas antenna violations"
 check_placement -verbose

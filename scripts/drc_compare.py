@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Compare the rule counts of one DRC window before and after an ECO; the ECO may add no marker."""
+"""Compare the markers of one DRC window before and after an ECO; the ECO may add no marker."""
 
 import argparse
 import sys
+import xml.etree.ElementTree as ElementTree
+from collections import Counter
 from pathlib import Path
 
 
@@ -18,10 +20,23 @@ def read_counts(path):
     return counts
 
 
+def read_markers(path):
+    """Each marker of a KLayout report database as its rule and its shapes."""
+    markers = Counter()
+    for item in ElementTree.parse(path).getroot().iter("item"):
+        rule = item.findtext("category")
+        if rule is None:
+            sys.exit(f"drc_compare: a marker without a rule in {path}")
+        markers[(rule.strip("'"), tuple(value.text for value in item.iter("value")))] += 1
+    return markers
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="counts of the released stream")
     parser.add_argument("changed", help="counts of the stream after the ECO")
+    parser.add_argument("--reports", nargs=2, metavar=("BASE", "CHANGED"),
+                        help="the two report databases, to compare the markers by place too")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -37,6 +52,11 @@ def main():
         if changed[rule] > base[rule]:
             added.append(rule)
     lines.append(f"{len(base)} rules, {sum(base.values())} markers before and {sum(changed.values())} after")
+    if args.reports:
+        before, after = (read_markers(path) for path in args.reports)
+        new = after - before
+        lines.append(f"{sum(new.values())} markers at new places, {sum((before - after).values())} gone")
+        added += sorted({rule for rule, _ in new} - set(added))
     Path(args.out).write_text("\n".join(lines) + "\n")
     for line in lines:
         print(f"drc_compare: {line}")
