@@ -33,21 +33,20 @@ The netlist already holds every term that the flag needs. Each is named by
 the cell that drives it, which the script checks by master and pin before it
 connects anything.
 
-=============== ================ =========================================================
-Net             Driver           Function
-=============== ================ =========================================================
-``_19061_``     AND2 ``_44815_`` ``bus_ready & transfer``, the read-data load enable
-``_19065_``     INV ``_44819_``  its complement
-``_19070_``     AND2 ``_44824_`` ``haddr[3] & haddr[2]``
-``_36805_``     OA331 ``_61002_`` ``rst & (write_pending | bus_ready) & (transfer & hwrite |
-                                 transfer & access_error | write_pending | !bus_ready)``,
-                                 which for a taken transfer is ``hwrite | access_error |
-                                 write_pending``
-``net3227``     INV ``_37185_``  ``bus_error``
-``net1868``     INV ``rebuffer1868`` ``!bus_ready``
-``_19057_``     INV ``_44811_``  ``!hresetn`` (the bus domain's synchronous reset)
-``_19079_``     AO21 ``_44833_`` next state of ``read_data[3]`` in release 1.1
-=============== ================ =========================================================
+===========  ====================  ==========================================================
+Net          Driver                Function
+===========  ====================  ==========================================================
+``_19065_``  INV ``_44819_``       ``!(bus_ready & transfer)``, the read-data load enable inverted
+``_19070_``  AND2 ``_44824_``      ``haddr[3] & haddr[2]``
+``_36805_``  OA331 ``_61002_``     ``rst & (write_pending | bus_ready) & (transfer & hwrite |
+                                   transfer & access_error | write_pending | !bus_ready)``,
+                                   which for a taken transfer is ``hwrite | access_error |
+                                   write_pending``
+``net3227``  INV ``_37185_``       ``bus_error``
+``net1868``  INV ``rebuffer1868``  ``!bus_ready``
+``_19057_``  INV ``_44811_``       ``!hresetn`` (the bus domain's synchronous reset)
+``_19079_``  AO21 ``_44833_``      next state of ``read_data[3]`` in release 1.1
+===========  ====================  ==========================================================
 
 Cells
 -----
@@ -89,11 +88,10 @@ Nets
 The change touches 22 nets, and only these may be rerouted:
 
 - 10 new nets, the outputs above.
-- 8 nets of release 1.1 that gain or lose pins: ``_19061_`` is not one of them
-  (the NOR2 reads ``_19065_``), while ``_19065_``, ``_19070_``, ``_36805_``,
-  ``net3227``, ``net1868``, ``_19057_``, ``_19079_`` (which leaves
+- 8 nets of release 1.1 that gain or lose pins: ``_19065_``, ``_19070_``,
+  ``_36805_``, ``net3227``, ``net1868``, ``_19057_``, ``_19079_`` (which leaves
   ``read_data[3]``'s D for group 03) and the hclk leaf net that takes the
-  flop's clock do.
+  flop's clock.
 - The tie nets ``spare_02_high``, ``spare_02_low``, ``spare_03_high`` and
   ``spare_03_low``, which lose the inputs that now carry logic. The XOR2's B
   input moves from the low tie to the high one.

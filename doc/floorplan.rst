@@ -292,19 +292,19 @@ The block carries spare cells, so that a late logic fix can be made by changing 
 groups of 11 cells, and every group holds one of each kind that a small fix tends to need. All are RVT, the
 flavor of four in five of the design's cells, in the x1 to x4 sizes that synthesis may use:
 
-====================  =====  ==============================
-Cell                  Count  Inputs tied to
-====================  =====  ==============================
-INVx2                 2      TIELO
-BUFx4                 1      TIELO
-NAND2x1               1      TIEHI
-NOR2x1                1      TIELO
-AOI22x1               1      TIEHI
-OAI22x1               1      TIELO
-XOR2x2                1      TIELO
-DFFHQNx1              1      TIELO, on D and CLK
+====================  ======  ==============================
+Cell                  Count   Inputs tied to
+====================  ======  ==============================
+INVx2                 2       TIELO
+BUFx4                 1       TIELO
+NAND2x1               1       TIEHI
+NOR2x1                1       TIELO
+AOI22x1               1       TIEHI
+OAI22x1               1       TIELO
+XOR2x2                1       TIELO
+DFFHQNx1              1       TIELO, on D and CLK
 TIEHIx1, TIELOx1      1 each
-====================  =====  ==============================
+====================  ======  ==============================
 
 A group is 4.54 um long and lies in one row. The 24 groups take 264 cells and 29.4 um2, which is 0.7% of the
 39,658 placed cells of run R11 and 0.4% of their area. A fix that uses a group can also take its TIEHI or

@@ -9,6 +9,72 @@ the Hosur-GPM interface, and its function in the Hosur-GPM specification.
 Every table names the run and commit that it comes from. The figures of this edition come from run R11 at
 commit fe641ae, the release run of gpm 1.1, whose record is R11: release 1.1.
 
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS bit [3], ``error``, a sticky flag that reads 1 once the block has given an ERROR
+response since the later of the last bus reset and the last STATUS read that got OKAY (Hosur-GPM interface,
+sections Registers and Requests that meet). Driver software can then check a burst of register accesses with
+one STATUS read. Nothing else at the ports or in the registers changes, and the port list is the same.
+
+The release is release 1.1's routed database (run R11) with the flag wired on spare cells, so only metal and
+vias change. Ten of the 264 spare cells are used: eight and the spare flop of group 02, and an AOI22 and an
+inverter of group 03 (Release 1.2 metal-only ECO). 254 spare cells stay free for later fixes, and 22 of the 24
+groups are untouched. No cell is added, removed, moved or resized, fill and taps included.
+
+.. table:: Layers that differ from release 1.1's stream (run R12, commit COMMIT)
+
+   =====  =========  =============  ============  =================
+   Layer  GDS layer  Shapes gone    Shapes added  XOR area (um2)
+   =====  =========  =============  ============  =================
+   M2     20/0       44             46            0.673
+   V1     21/0       45             55            0.032
+   M3     30/0       11             51            0.645
+   V2     25/0       33             56            0.029
+   M4     40/0       3              30            0.932
+   V3     35/0       3              51            0.023
+   M5     50/0       1              20            1.799
+   V4     45/0       1              26            0.016
+   M6     60/0       0              29            4.076
+   V5     55/0       0              16            0.012
+   M7     70/0       0              21            1.796
+   V6     65/0       0              42            0.043
+   =====  =========  =============  ============  =================
+
+Every other layer, the base layers, M1 and the grid's V7 to M9 among them, is unchanged, and every change lies
+within x 88.2 to 123.4 um and y 3.4 to 29.6 um. The shapes are counted after merging, over the whole hierarchy.
+
+What you must read again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - ``gpm.gds``
+     - The metal and via layers above. Merge it again, with the SRAM layouts as before.
+   * - ``gpm.lef``
+     - The outline, the 333 pins and their order, and the macros' places are unchanged
+       (``make compare-abstract``). The obstructions on M3 to M7 follow the new wires, so read it again if
+       your router uses them.
+   * - ``gpm_SS.lib``, ``gpm_FF.lib``
+     - Written again from the changed database. The arcs are the same 586 a corner, and the hclk paths into
+       ``hrdata[3]`` carry the new logic.
+   * - ``gpm.v``
+     - The ten spare cells are wired, ``u_host.read_data[3]`` takes its D from the new logic, and the flag's
+       nets are named ``eco1_*``.
+   * - ``gpm_SS.spef``, ``gpm_FF.spef``
+     - Extracted again.
+   * - ``gpm_func.sdc``, ``gpm_scan.sdc``
+     - The constraints are the same. The files are written again from the changed database.
+
+The flag is held in the spare flop ``spare_02_DFFHQNx1``, clocked from the hclk leaf ``clknet_leaf_1__10886_``.
+It has no scan input and is on no chain: it is 1 of the 9,703 functional flops (0.01%), and with the eight flops
+of the reset synchronizers it is one of nine that the chains leave out. In scan mode it runs on ``core_clk``
+through the test clock mux like the rest of the bus domain, so a test generator must take its state as unknown
+after shift. Its output reaches the chains only through the D of ``u_host.read_data[3]``.
+
 Outline
 -------
 

@@ -35,16 +35,16 @@ hold path through it at FF. The offset is the capture minus the launch clock
 arrival, late against early, before the reconvergence credit. On R07's final
 database:
 
-========================================  =====  ====  ====  =====  =====  ====
-Class                                     Cells  Ends  0-10  10-20  20-30  >=30
-========================================  =====  ====  ====  =====  =====  ====
-Scan hop (SI), one clock-gate domain      72     65    0     48     24     0
-Scan hop (SI), across clock-gate domains  3,085  2,623 0     1,388  1,496  201
-Data pin of a functional path             2,461  1,714 0     583    1,867  11
-Port path                                 337    155   0     320    17     0
-One cell serving SI and data pins         128    126   0     32     96     0
+========================================  =====  =====  ====  =====  =====  ====
+Class                                     Cells  Ends   0-10  10-20  20-30  >=30
+========================================  =====  =====  ====  =====  =====  ====
+Scan hop (SI), one clock-gate domain      72     65     0     48     24     0
+Scan hop (SI), across clock-gate domains  3,085  2,623  0     1,388  1,496  201
+Data pin of a functional path             2,461  1,714  0     583    1,867  11
+Port path                                 337    155    0     320    17     0
+One cell serving SI and data pins         128    126    0     32     96     0
 Total                                     6,083  4,634
-========================================  =====  ====  ====  =====  =====  ====
+========================================  =====  =====  ====  =====  =====  ====
 
 No cell had a negative offset. Of the functional end pins, 1,330 were SRAM
 write data (``wd_in``), 1,087 register D pins, 35 SRAM addresses and 9 SRAM
@@ -96,18 +96,18 @@ routing layers rather than by the M5 values that the clock script sets
 
 In ps, early minimum to late maximum, and the late arrivals' own span:
 
-==========  ========  ========  =================  =================
-Scene       Clock     Sinks     R07 spread (late)  R11 spread (late)
-==========  ========  ========  =================  =================
-func_slow   core_clk  registers 52.5 (22.9)        63.4 (29.5)
-func_slow   core_clk  SRAMs     48.3 (19.5)        51.3 (23.3)
-func_slow   core_clk  all       56.4               76.1
-func_slow   hclk      registers 16.6 (1.8)         16.6 (1.6)
-func_fast   core_clk  registers 33.3 (16.3)        45.2 (27.6)
-func_fast   core_clk  SRAMs     31.3 (15.0)        36.5 (20.9)
-func_fast   core_clk  all       36.2               52.4
-func_fast   hclk      registers 9.5 (1.5)          9.4 (1.4)
-==========  ========  ========  =================  =================
+=========  ========  =========  =================  =================
+Scene      Clock     Sinks      R07 spread (late)  R11 spread (late)
+=========  ========  =========  =================  =================
+func_slow  core_clk  registers  52.5 (22.9)        63.4 (29.5)
+func_slow  core_clk  SRAMs      48.3 (19.5)        51.3 (23.3)
+func_slow  core_clk  all        56.4               76.1
+func_slow  hclk      registers  16.6 (1.8)         16.6 (1.6)
+func_fast  core_clk  registers  33.3 (16.3)        45.2 (27.6)
+func_fast  core_clk  SRAMs      31.3 (15.0)        36.5 (20.9)
+func_fast  core_clk  all        36.2               52.4
+func_fast  hclk      registers  9.5 (1.5)          9.4 (1.4)
+=========  ========  =========  =================  =================
 
 Scan mode shows the same ``core_clk`` figures as func mode, with the bus
 registers among the ``core_clk`` registers. The spread over all sinks grew,
@@ -171,16 +171,16 @@ without changing the standard-cell area, and lifted the flow's figure from
 Hold cells of release 1.1
 -------------------------
 
-========================================  =====  ====  ====  =====  =====  ====
-Class                                     Cells  Ends  0-10  10-20  20-30  >=30
-========================================  =====  ====  ====  =====  =====  ====
-Scan hop (SI), one clock-gate domain      48     45    0     15     30     3
-Scan hop (SI), across clock-gate domains  117    93    1     39     69     8
-Data pin of a functional path             1,569  1,192 442   785    329    13
-Port path                                 542    185   0     70     137    335
-One cell serving SI and data pins         1      1     0     0      1      0
+========================================  =====  =====  ====  =====  =====  ====
+Class                                     Cells  Ends   0-10  10-20  20-30  >=30
+========================================  =====  =====  ====  =====  =====  ====
+Scan hop (SI), one clock-gate domain      48     45     0     15     30     3
+Scan hop (SI), across clock-gate domains  117    93     1     39     69     8
+Data pin of a functional path             1,569  1,192  442   785    329    13
+Port path                                 542    185    0     70     137    335
+One cell serving SI and data pins         1      1      0     0      1      0
 Total                                     2,277  1,516
-========================================  =====  ====  ====  =====  =====  ====
+========================================  =====  =====  ====  =====  =====  ====
 
 The functional end pins are 876 SRAM write data, 685 register D pins and 8
 SRAM addresses. The port paths are mostly ``src_data`` and ``pred_data``

@@ -123,10 +123,13 @@ repository. Results go to `build/`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the model's self-test and case files, the own checks on their bad inputs, the bench with coverage and mutants, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early run on the placed DEF, the gate activity simulation, and the floorplan and scan check (about 15 minutes) |
-| `make signoff` | Rebuilds every result from synthesis to GDS, runs the sign-off command in full and every own check |
+| `make signoff` | Rebuilds release 1.1 from synthesis to GDS, runs the sign-off command in full and every own check, then builds the release 1.2 ECO on it and signs that off with `signoff/gpm_eco1.toml` and the ECO's own checks |
 | `make synth`, `floorplan`, `place`, `clock`, `route`, `eco`, `final` | One stage each, restarted only when the content of its inputs changes |
 | `make gds lef liberty sdc` | Hand-off views from the final database |
-| `make handoff` | Every hand-off view in `build/handoff/`, read back, with a manifest |
+| `make handoff` | Every hand-off view of the released (ECO) database in `build/handoff/`, read back, with a manifest |
+| `make eco-copy`, `eco-synth`, `eco-bench` | The RTL and testbench patches of `eco/` applied to a copy in `build/eco1/`, its resynthesis (the equivalence reference) and its bench (run by `make ci`) |
+| `make eco-layout`, `eco-gds` | The spare-cell change on release 1.1's final database, with its timing and stream |
+| `make base-def`, `eco-figures`, `mask-diff`, `mask-diff-fail`, `eco-drc`, `eco-drc-sample`, `eco-equiv`, `eco-abstract`, `clock-slack` | The ECO's own checks and figures (all but `clock-slack` run by `make signoff`) |
 | `make gate-sim`, `gate-sim-fail` | The gate activity simulation, and its refusal of RTL copies with a clock gate held open |
 | `make equiv-final` | The register-paired proof of the final netlist (run by `make signoff`) |
 | `make hold-cells`, `clock-spread` | The hold cells of the final design by class, and the clock arrival by sink kind (run by `make signoff`) |
@@ -137,7 +140,8 @@ repository. Results go to `build/`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file (`rtl/files.f` gives the order) |
+| `rtl/` | SystemVerilog of the block, one module per file (`rtl/files.f` gives the order), as frozen for release 1.1 |
+| `eco/` | The RTL and testbench patches of release 1.2 |
 | `sim/` | Simulation models of the three SRAM macros |
 | `tb/` | The self-checking testbench |
 | `model/` | The bit-exact reference model and the generator of `tests/cases/` |
