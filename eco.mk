@@ -136,7 +136,7 @@ eco-drc:
 	for side in base eco; do \
 	  gds=$$(test $$side = base && echo $(RUN)/final/gpm.gds || echo $(ECO_RUN)/gpm.gds); \
 	  rm -f $(ECO_RUN)/drc-$$side/counts.txt; \
-	  $(KLAYOUT_PYTHON) scripts/drc_rules.py $$gds --deck $(KIT_DECK) --rules $$rules --window $$window \
+	  $(KLAYOUT_PYTHON) scripts/drc_rules.py $$gds --deck $(KIT_DECK) --rules $$rules --window $$window --flat \
 	    --threads $(ECO_DRC_THREADS) --out $(ECO_RUN)/drc-$$side > $(ECO_RUN)/drc-$$side.log 2>&1 & \
 	done; wait; \
 	for side in base eco; do \
@@ -144,6 +144,7 @@ eco-drc:
 	done
 	$(PYTHON) scripts/drc_compare.py $(ECO_RUN)/drc-base/counts.txt $(ECO_RUN)/drc-eco/counts.txt \
 	  --reports $(ECO_RUN)/drc-base/report.lyrdb $(ECO_RUN)/drc-eco/report.lyrdb \
+	  --stock build/signoff-full/drc/violations.txt \
 	  --out $(ECO_RUN)/drc_compare.txt
 
 # Which of sign-off's DRC windows covered the changed region
@@ -180,3 +181,12 @@ ECO_CHECKS += "$(MAKE) --no-print-directory shift-sim NETLIST=$(ECO_RUN)/gpm.v S
   "$(MAKE) --no-print-directory reset-sim NETLIST=$(ECO_RUN)/gpm.v RESET_RTL_FILES=$(ECO_COPY)/rtl/files.f \
     SIM_OUT=build/sim-$(ECO_NAME)"
 endif
+
+# Worst slack of each clock in every scene, of release 1.1's database and of the ECO's
+.PHONY: clock-slack
+clock-slack:
+	@for dir in $(RUN)/final $(ECO_RUN); do \
+	  RESULTS_DIR=$$dir INPUT_DB=$$dir/gpm.odb SPEF_SS=$$dir/gpm_SS.spef SPEF_FF=$$dir/gpm_FF.spef $(SCENES) \
+	    $(LAYOUT) flow/clock_slack.tcl > $$dir/clock_slack.log 2>&1 || { tail -5 $$dir/clock_slack.log; exit 1; }; \
+	  echo "clock-slack: $$dir"; cat $$dir/clock_slack.txt; \
+	done

@@ -37,8 +37,17 @@ def main():
     parser.add_argument("changed", help="counts of the stream after the ECO")
     parser.add_argument("--reports", nargs=2, metavar=("BASE", "CHANGED"),
                         help="the two report databases, to compare the markers by place too")
+    parser.add_argument("--stock", help="sign-off's list of the markers of rules that stock blocks break too, "
+                        "from its run on the released layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    stock = set()
+    if args.stock:
+        lines = [line.split() for line in Path(args.stock).read_text().splitlines() if line.strip()]
+        if not lines or any(len(fields) != 5 for fields in lines):
+            sys.exit(f"drc_compare: no marker list in {args.stock}")
+        stock = {fields[0] for fields in lines}
 
     base = read_counts(args.base)
     changed = read_counts(args.changed)
@@ -60,10 +69,19 @@ def main():
     Path(args.out).write_text("\n".join(lines) + "\n")
     for line in lines:
         print(f"drc_compare: {line}")
+    added_stock = [rule for rule in added if rule in stock]
+    added = [rule for rule in added if rule not in stock]
+    lines.append("stock rules (" + ", ".join(sorted(stock)) + "): " + (", ".join(
+        f"{rule} +{changed[rule] - base[rule]}" for rule in added_stock) or "no marker added"))
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"drc_compare: {lines[-1]}")
     if added:
         print(f"drc_compare: FAIL the ECO adds markers of {', '.join(added)}")
         return 1
-    print("drc_compare: the ECO adds no marker")
+    if added_stock:
+        print(f"drc_compare: the ECO adds markers only of rules that stock blocks break too: {', '.join(added_stock)}")
+    else:
+        print("drc_compare: the ECO adds no marker")
     return 0
 
 

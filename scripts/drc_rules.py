@@ -19,7 +19,7 @@ def rule_name(line):
     return match.group(1) if match else None
 
 
-def build_deck(kit_deck, patterns, threads):
+def build_deck(kit_deck, patterns, threads, flat=False):
     """Keep the deck's set-up and the rules whose names match, and report which rules were kept."""
     text = ElementTree.parse(kit_deck).getroot().findtext("text")
     if not text:
@@ -31,6 +31,8 @@ def build_deck(kit_deck, patterns, threads):
         name = rule_name(line)
         if name is None:
             line = re.sub(r"^threads\(\d+\)", f"threads({threads})", line)
+            if flat and line.strip() == "deep":
+                line = "flat"
             kept_lines.append(line)
         elif any(fnmatch(name, pattern) for pattern in patterns):
             kept_lines.append(line)
@@ -50,7 +52,7 @@ def count_markers(report):
     return counts
 
 
-def clip_layout(gds, window, out_file):
+def clip_layout(gds, window, out_file, flat=False):
     """Write the part of the layout inside a window, in microns, as a layout of its own."""
     layout = db.Layout()
     layout.read(gds)
@@ -58,6 +60,12 @@ def clip_layout(gds, window, out_file):
     box = db.DBox(*window).to_itype(layout.dbu)
     clipped = layout.clip(top.cell_index(), box)
     layout.rename_cell(clipped, top.name)
+
+    # Flatten the window, as sign-off does
+    # Run on the hierarchy, even in flat mode, the deck reported 2 of the 210
+    # V5.M6.AUX.2 markers of a 10 um window, since it judges a via cell once.
+    if flat:
+        layout.cell(clipped).flatten(True)
     save = db.SaveLayoutOptions()
     save.select_cell(clipped)
     save.gds2_write_timestamps = False
@@ -72,6 +80,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the deck, report and counts")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--klayout", default="klayout")
+    parser.add_argument("--flat", action="store_true",
+                        help="run the deck flat, so that every marker is counted where it lies, not once per cell")
     parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                         help="check only this part of the die, in microns")
     args = parser.parse_args()
@@ -82,7 +92,11 @@ def main():
         sys.exit(f"drc_rules: no layout {args.gds}")
 
     # Write the reduced deck
-    deck, kept = build_deck(args.deck, args.rules, args.threads)
+    deck, kept = build_deck(args.deck, args.rules, args.threads, args.flat)
+    if args.flat and "\nflat\n" not in deck:
+        sys.exit("drc_rules: the deck has no deep line to make flat")
+    if args.flat and not args.window:
+        sys.exit("drc_rules: --flat needs a window")
     for pattern in args.rules:
         if not any(fnmatch(name, pattern) for name in kept):
             sys.exit(f"drc_rules: no rule of the deck matches {pattern}")
@@ -95,7 +109,7 @@ def main():
     gds = Path(args.gds)
     if args.window:
         gds = out / "window.gds"
-        clip_layout(args.gds, args.window, gds)
+        clip_layout(args.gds, args.window, gds, args.flat)
         print(f"drc_rules: clipped {args.gds} to {' '.join(str(value) for value in args.window)}")
 
     # Run it on the layout
