@@ -314,6 +314,14 @@ def main():
     progress(f"sign-off verdict {report['verdict']} on {def_path}")
     figures = report["figures"]
     config = tomllib.loads(Path(args.config).read_text())
+
+    # Add the project's own files that the configuration includes, the locked limits aside
+    includes = config.get("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        if Path(name).resolve() == Path(args.limits).resolve():
+            continue
+        included = tomllib.loads(Path(name).read_text())
+        config.setdefault("timing", {}).setdefault("port", []).extend(included.get("timing", {}).get("port", []))
     limits = tomllib.loads(Path(args.limits).read_text())
 
     # Count the SRAMs and their power from Liberty
