@@ -348,13 +348,17 @@ model-test:
 # Own netlist checks on their good and bad cases
 check-tests:
 	@mkdir -p build/checks
-	cp tests/cases/checks/*.v tests/cases/checks/*.def build/checks/
+	cp tests/cases/checks/*.v tests/cases/checks/*.def tests/cases/checks/drc_*.txt build/checks/
 	cd build/checks && $(PYTHON) $(CURDIR)/scripts/check_depth.py depth_good.v --lanes 8 --words 2
 	cd build/checks && ! $(PYTHON) $(CURDIR)/scripts/check_depth.py depth_bad.v --lanes 8 --words 2
 	cd build/checks && $(PYTHON) $(CURDIR)/scripts/check_fanout.py fanout_good.def
 	cd build/checks && ! $(PYTHON) $(CURDIR)/scripts/check_fanout.py fanout_bad.def
 	cd build/checks && $(PYTHON) $(CURDIR)/scripts/check_vt.py vt_good.v
 	cd build/checks && ! $(PYTHON) $(CURDIR)/scripts/check_vt.py vt_bad.v
+	cd build/checks && $(PYTHON) $(CURDIR)/scripts/drc_compare.py drc_base.txt drc_eco_good.txt \
+	  --stock drc_stock.txt --out drc_good.out
+	cd build/checks && ! $(PYTHON) $(CURDIR)/scripts/drc_compare.py drc_base.txt drc_eco_bad.txt \
+	  --stock drc_stock.txt --out drc_bad.out
 	@echo "check-tests: each check passed its good case and refused its bad one"
 
 # Testbench, coverage and mutants on the RTL, as CI runs them

@@ -142,9 +142,11 @@ eco-drc:
 	for side in base eco; do \
 	  test -s $(ECO_RUN)/drc-$$side/counts.txt || { tail -5 $(ECO_RUN)/drc-$$side.log; exit 1; }; \
 	done
+	window="$$(awk -v m=$(ECO_DRC_MARGIN) '{printf "%.3f %.3f %.3f %.3f", \
+	  ($$1 > m ? $$1 - m : 0), ($$2 > m ? $$2 - m : 0), $$3 + m, $$4 + m}' $(ECO_MASK)/window.txt)"; \
 	$(PYTHON) scripts/drc_compare.py $(ECO_RUN)/drc-base/counts.txt $(ECO_RUN)/drc-eco/counts.txt \
 	  --reports $(ECO_RUN)/drc-base/report.lyrdb $(ECO_RUN)/drc-eco/report.lyrdb \
-	  --stock build/signoff-full/drc/violations.txt \
+	  --stock build/signoff-full/drc/violations.txt --window $$window \
 	  --out $(ECO_RUN)/drc_compare.txt
 
 # Which of sign-off's DRC windows covered the changed region
@@ -154,7 +156,8 @@ eco-drc-sample:
 # Prove the ECO's netlist equal to the patched RTL register by register
 eco-equiv: $(ECO_RUN)/gpm.odb $(ECO_COPY)/design.json
 	@$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(ECO_RUN)/gpm.v \
-	  EQUIV_FINAL_RTL="$$(sed -e 's|//.*||' $(ECO_COPY)/rtl/files.f)" EQUIV_FINAL_DIR=$(realpath build)/equiv-$(ECO_NAME)
+	  EQUIV_FINAL_RTL="$$(sed -e 's|//.*||' $(ECO_COPY)/rtl/files.f | tr '\n' ' ')" \
+	  EQUIV_FINAL_DIR=$(realpath build)/equiv-$(ECO_NAME)
 
 # The ECO's abstract against release 1.1's
 eco-abstract: $(ECO_RUN)/gpm.odb

@@ -2,6 +2,7 @@
 """Compare the markers of one DRC window before and after an ECO; the ECO may add no marker."""
 
 import argparse
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
 from collections import Counter
@@ -31,6 +32,23 @@ def read_markers(path):
     return markers
 
 
+def edge_counts(path, window, margin):
+    """Markers of each rule that lie within margin um of the window's edge, where clipping cuts shapes."""
+    x0, y0, x1, y1 = window
+    counts = Counter()
+    for item in ElementTree.parse(path).getroot().iter("item"):
+        rule = item.findtext("category").strip("'")
+        numbers = []
+        for value in item.iter("value"):
+            numbers += [float(number) for number in re.findall(r"-?\d+(?:\.\d+)?", value.text.split(":", 1)[-1])]
+        if len(numbers) < 2 or len(numbers) % 2:
+            sys.exit(f"drc_compare: unparsed marker of {rule} in {path}")
+        xs, ys = numbers[0::2], numbers[1::2]
+        if min(min(xs) - x0, min(ys) - y0, x1 - max(xs), y1 - max(ys)) < margin:
+            counts[rule] += 1
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="counts of the released stream")
@@ -39,6 +57,9 @@ def main():
                         help="the two report databases, to compare the markers by place too")
     parser.add_argument("--stock", help="sign-off's list of the markers of rules that stock blocks break too, "
                         "from its run on the released layout")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the window that both runs checked, in um, to count the markers at its edge")
+    parser.add_argument("--edge", type=float, default=0.3, help="width of the window's edge, in um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -53,11 +74,16 @@ def main():
     changed = read_counts(args.changed)
     if set(base) != set(changed):
         sys.exit(f"drc_compare: the runs checked different rules: {sorted(set(base) ^ set(changed))}")
-    lines = [f"{'rule':<16} {'base':>6} {'eco':>6}"]
+    at_edge = None
+    if args.window and args.reports:
+        at_edge = [edge_counts(path, args.window, args.edge) for path in args.reports]
+    lines = [f"{'rule':<16} {'base':>6} {'eco':>6}" + (f"  at the window's edge ({args.edge} um): base, eco"
+                                                       if at_edge else "")]
     added = []
     for rule in base:
         if base[rule] or changed[rule]:
-            lines.append(f"{rule:<16} {base[rule]:>6} {changed[rule]:>6}")
+            lines.append(f"{rule:<16} {base[rule]:>6} {changed[rule]:>6}" +
+                         (f"  {at_edge[0][rule]:>6} {at_edge[1][rule]:>6}" if at_edge else ""))
         if changed[rule] > base[rule]:
             added.append(rule)
     lines.append(f"{len(base)} rules, {sum(base.values())} markers before and {sum(changed.values())} after")
