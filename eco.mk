@@ -159,6 +159,14 @@ eco-equiv: $(ECO_RUN)/gpm.odb $(ECO_COPY)/design.json
 	  EQUIV_FINAL_RTL="$$(sed -e 's|//.*||' $(ECO_COPY)/rtl/files.f | tr '\n' ' ')" \
 	  EQUIV_FINAL_DIR=$(realpath build)/equiv-$(ECO_NAME)
 
+# The same proof against release 1.1's RTL must fail: the flag's flop has no partner there
+.PHONY: eco-equiv-fail
+eco-equiv-fail: $(ECO_RUN)/gpm.odb
+	! $(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(ECO_RUN)/gpm.v \
+	  EQUIV_FINAL_DIR=$(realpath build)/equiv-$(ECO_NAME)-fail > build/equiv-$(ECO_NAME)-fail.log 2>&1
+	grep -q "Verdict: NOT-EQUIVALENT" build/equiv-$(ECO_NAME)-fail/run.log
+	@echo "eco-equiv-fail: the ECO's netlist is not equal to release 1.1's RTL, as it must not be"
+
 # The ECO's abstract against release 1.1's
 eco-abstract: $(ECO_RUN)/gpm.odb
 	@$(MAKE) --no-print-directory lef
