@@ -201,3 +201,10 @@ clock-slack:
 	    $(LAYOUT) flow/clock_slack.tcl > $$dir/clock_slack.log 2>&1 || { tail -5 $$dir/clock_slack.log; exit 1; }; \
 	  echo "clock-slack: $$dir"; cat $$dir/clock_slack.txt; \
 	done
+
+# Hand mutants of the flag, each a copy of the patched RTL run through the sign-off bench; the list
+# says what each one changes, and the target fails while any of them survives
+.PHONY: eco-mutants
+eco-mutants: $(ECO_COPY)/design.json
+	$(PYTHON) scripts/eco_mutants.py --copy $(ECO_COPY) --config $(ECO_CONFIG) \
+	  --mutants tests/cases/$(ECO_NAME)_mutants/mutants.txt --out build/$(ECO_NAME)-mutants
