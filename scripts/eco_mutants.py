@@ -9,7 +9,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-VERDICT = re.compile(r"^SIGNOFF (PASS|FAIL) ")
+VERDICT = re.compile(r"^(PASS|FAIL) +bench +")
 
 
 def read_mutants(path):
@@ -48,12 +48,12 @@ def run_bench(config, folder, out, jobs):
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         log.write(result.stdout)
     verdicts = [match.group(1) for match in map(VERDICT.match, result.stdout.splitlines()) if match]
-    failed_runs = [line.split()[1] for line in result.stdout.splitlines()
-                   if line.startswith("FAIL ") and len(line.split()) > 1]
+    failed_runs = [line.strip().split(": ")[0].split("/", 1)[1] for line in result.stdout.splitlines()
+                   if line.strip().startswith("fail run/")]
     if len(verdicts) != 1:
-        return "ERROR", f"no sign-off verdict (exit {result.returncode}), see {out}.log"
-    if verdicts[0] == "FAIL" and result.returncode == 0 or verdicts[0] == "PASS" and result.returncode != 0:
-        return "ERROR", f"verdict {verdicts[0]} with exit {result.returncode}, see {out}.log"
+        return "ERROR", f"no verdict of the bench check (exit {result.returncode}), see {out}.log"
+    if verdicts[0] == "FAIL" and result.returncode == 0:
+        return "ERROR", f"bench FAIL with exit 0, see {out}.log"
     return ("caught" if verdicts[0] == "FAIL" else "survived"), " ".join(failed_runs)
 
 
@@ -64,8 +64,8 @@ def main():
     parser.add_argument("--mutants", required=True, help="list of the hand mutants")
     parser.add_argument("--source", default="rtl/gpm_host.sv", help="file of the copy that the mutants change")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--parallel", type=int, default=2, help="mutants run side by side")
-    parser.add_argument("--jobs", type=int, default=4, help="bench runs of each mutant side by side")
+    parser.add_argument("--parallel", type=int, default=4, help="mutants run side by side")
+    parser.add_argument("--jobs", type=int, default=3, help="bench runs of each mutant side by side")
     args = parser.parse_args()
 
     mutants = read_mutants(args.mutants)
