@@ -208,3 +208,20 @@ clock-slack:
 eco-mutants: $(ECO_COPY)/design.json
 	$(PYTHON) scripts/eco_mutants.py --copy $(ECO_COPY) --config $(ECO_CONFIG) \
 	  --mutants tests/cases/$(ECO_NAME)_mutants/mutants.txt --out build/$(ECO_NAME)-mutants
+
+# Prove each surviving hand mutant against the ECO's netlist, which eco-equiv proves equal to the
+# patched RTL: a mutant that proves equal changes nothing that the bench could see
+.PHONY: eco-mutants-equiv
+eco-mutants-equiv: $(ECO_RUN)/gpm.odb
+	@test -s build/$(ECO_NAME)-mutants/mutants.txt || { echo "eco-mutants-equiv: run make eco-mutants first"; exit 1; }
+	@unproved=0; \
+	for mutant in $$(awk '$$2 == "survived" {print $$1}' build/$(ECO_NAME)-mutants/mutants.txt); do \
+	  files="$$(sed -e 's|//.*||' build/$(ECO_NAME)-mutants/$$mutant/rtl/files.f | tr '\n' ' ')"; \
+	  dir=$(realpath build)/equiv-$(ECO_NAME)-mutant-$$mutant; \
+	  $(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(ECO_RUN)/gpm.v EQUIV_FINAL_RTL="$$files" \
+	    EQUIV_FINAL_DIR=$$dir > $$dir.log 2>&1; \
+	  verdict="$$(grep -o 'Verdict: [A-Z-]*' $$dir/run.log 2>/dev/null || echo 'no verdict')"; \
+	  echo "eco-mutants-equiv: $$mutant: $$verdict"; \
+	  case "$$verdict" in "Verdict: EQUIVALENT") ;; *) unproved=$$((unproved + 1));; esac; \
+	done; \
+	echo "eco-mutants-equiv: $$unproved surviving mutants not proved equal"; test $$unproved -eq 0
