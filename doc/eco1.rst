@@ -104,5 +104,17 @@ than 44 nm or end tip to tip closer than 40 nm, rules that the router does not
 model. A first routing without that preference added two short runs next to
 old wires (M4.S.5), and a rule of triple spacing on the touched nets made the
 router move eight untouched neighbours and still added a tip-to-tip marker
-(M4.S.3). Routed first, the touched nets add no marker, and no other net
-moves.
+(M4.S.3). Routed first, the touched nets add no marker of these rules, and no
+other net moves.
+
+They do add one marker of V5.M6.AUX.2 for each of their 16 V5 vias. That rule
+asks a V5 to be exactly as wide as the M6 wire across its length, but the
+deck measures it on the vertical edges of M6, which a horizontal M6 wire has
+only at its ends, so every V5 on an M6 wire in the layout breaks it, and
+sign-off counts the rule among those that stock blocks break too. Keeping the
+touched nets below M6 was tried on R11's database: a lower layer range for the
+global route, set before or within the incremental route, and a top layer for
+the detailed route each made the router route thousands of untouched nets
+again and leave over 10,000 violations, and lowering the global guides of the
+touched nets left them on M6 and M7, with the same 303.9 um of wire (Run R12, section Routing the
+change).

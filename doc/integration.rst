@@ -6,8 +6,9 @@ ten SRAM macros. The chip places four instances, one for each mode-decision pipe
 the motion compensation unit that feeds it along its west edge. What the block does at its ports is given in
 the Hosur-GPM interface, and its function in the Hosur-GPM specification.
 
-Every table names the run and commit that it comes from. The figures of this edition come from run R11 at
-commit fe641ae, the release run of gpm 1.1, whose record is R11: release 1.1.
+Every table names the run and commit that it comes from. The figures of this edition come from run R12 at
+commit 7083f65, the release run of gpm 1.2, whose record is R12: release 1.2. They are figures of the ECO's
+database, release 1.1's layout with the changes of section Release 1.2.
 
 Release 1.2
 -----------
@@ -22,7 +23,7 @@ vias change. Ten of the 264 spare cells are used: eight and the spare flop of gr
 inverter of group 03 (Release 1.2 metal-only ECO). 254 spare cells stay free for later fixes, and 22 of the 24
 groups are untouched. No cell is added, removed, moved or resized, fill and taps included.
 
-.. table:: Layers that differ from release 1.1's stream (run R12, commit COMMIT)
+.. table:: Layers that differ from release 1.1's stream (run R12, commit 7083f65)
 
    =====  =========  =============  ============  =================
    Layer  GDS layer  Shapes gone    Shapes added  XOR area (um2)
@@ -44,6 +45,11 @@ groups are untouched. No cell is added, removed, moved or resized, fill and taps
 Every other layer, the base layers, M1 and the grid's V7 to M9 among them, is unchanged, and every change lies
 within x 88.2 to 123.4 um and y 3.4 to 29.6 um. The shapes are counted after merging, over the whole hierarchy.
 
+Over that region and 5 um round it, the kit's rules of these layers, run flat on both streams, give the same
+markers as release 1.1's except 16 of V5.M6.AUX.2, one at each new V5 via. Every V5 on an M6 wire of the
+block breaks that rule, which sign-off counts among those that stock blocks break too (run R12). If your
+chip's DRC waives the rule for release 1.1's GDS, the same waiver covers release 1.2's.
+
 What you must read again:
 
 .. list-table::
@@ -56,7 +62,7 @@ What you must read again:
      - The metal and via layers above. Merge it again, with the SRAM layouts as before.
    * - ``gpm.lef``
      - The outline, the 333 pins and their order, and the macros' places are unchanged
-       (``make compare-abstract``). The obstructions on M3 to M7 follow the new wires, so read it again if
+       (``make compare-abstract``). The obstructions on M2 to M7 follow the new wires, so read it again if
        your router uses them.
    * - ``gpm_SS.lib``, ``gpm_FF.lib``
      - Written again from the changed database. The arcs are the same 586 a corner, and the hclk paths into
@@ -78,7 +84,7 @@ after shift. Its output reaches the chains only through the D of ``u_host.read_d
 Outline
 -------
 
-.. table:: Outline (run R11, commit fe641ae)
+.. table:: Outline (run R12, commit 7083f65)
 
    ==============  ========================================================
    Figure          Value
@@ -141,7 +147,7 @@ Every signal pin is a rectangle 0.024 um wide and 0.084 um deep at the edge of t
 edge and on M5 on the south and north edges. The east edge has no pins. Extents are measured along the edge
 from the south-west corner, and each run of pins gives its pin count in parentheses.
 
-.. table:: Signal pins (run R11, commit fe641ae)
+.. table:: Signal pins (run R12, commit 7083f65)
 
    =================  =====  =====  ====  =============================================
    Ports              Edge   Layer  Pins  Extent along the edge, um (pins)
@@ -172,7 +178,7 @@ name at the same y, on M4. The prediction stream takes the south half of the edg
 north half, and both cross the abutment. The order below is the one that the pin placer chose, not the bit
 order.
 
-.. table:: Pins on the west edge from south to north (run R11, commit fe641ae)
+.. table:: Pins on the west edge from south to north (run R12, commit 7083f65)
 
    =====  =======  =============
    Order  y (um)   Port
@@ -352,7 +358,7 @@ Supply pins
 The supply pins are the M9 straps of the block's grid. They run from south to north over the core, VDD and
 VSS alternate every 1.76 um, and the westernmost strap is VDD.
 
-.. table:: Supply pins (run R11, commit fe641ae)
+.. table:: Supply pins (run R12, commit 7083f65)
 
    ===  =====  ======  ==========  ==========  ===================  ==================  =================================================================
    Net  Layer  Straps  Width (um)  Pitch (um)  First centre x (um)  Last centre x (um)  y, um (straps)
@@ -373,7 +379,7 @@ at the block's cells. The block's share is its own drop with every M9 strap held
 whole length, which is how sign-off analysed it, at the power of the workload run below. What remains is the
 budget of the chip grid from the supply to the straps of each instance.
 
-.. table:: Static drop at SS (run R11, commit fe641ae)
+.. table:: Static drop at SS (run R12, commit 7083f65)
 
    ====  ==========  ==========  ==============  ==========  =====================
    Rail  Supply (V)  Power (mW)  Block drop, mV  Limit, mV   Left for the chip, mV
@@ -395,18 +401,18 @@ the power that the specification states for them (4 mW for each fakeram_256x128 
 2 mW for each fakeram7_256x32), so it and the drop above are estimates. The four instances draw four times
 the total.
 
-.. table:: Power on the workload run, func mode, SS, 14,159 ns (run R11, commit fe641ae)
+.. table:: Power on the workload run, func mode, SS, 14,159 ns (run R12, commit 7083f65)
 
    =====================================  =====  =====
    Group                                  mW     Share
    =====================================  =====  =====
    Clock tree                             3.12   4.3%
    Registers                              6.29   8.6%
-   Logic                                  3.40   4.6%
+   Logic                                  3.40   4.7%
    SRAMs                                  60.34  82.5%
    SRAMs, of which typical Liberty power  28.34
    SRAMs, of which stated power           32.00
-   Total                                  73.15  100%
+   Total                                  73.16  100%
    =====================================  =====  =====
 
 Routing over the block
@@ -438,7 +444,7 @@ The clock report of the final database gives the earliest and latest clock arriv
 clock pins of each clock, with the 5% derates counted. It does not single out the port registers, which lie
 within these ranges.
 
-.. table:: Clock arrival at the registers and SRAM clock pins (run R11, commit fe641ae)
+.. table:: Clock arrival at the registers and SRAM clock pins (run R12, commit 7083f65)
 
    ========  ====  ======  =============  ===========  ===========
    Clock     Mode  Corner  Earliest (ps)  Latest (ps)  Spread (ps)
@@ -447,8 +453,8 @@ within these ranges.
    core_clk  func  FF      97.3           149.7        52.4
    core_clk  scan  SS      161.9          238.0        76.1
    core_clk  scan  FF      97.3           149.7        52.4
-   hclk      func  SS      74.5           91.0         16.5
-   hclk      func  FF      44.0           53.4         9.4
+   hclk      func  SS      75.1           91.5         16.4
+   hclk      func  FF      44.2           53.6         9.4
    ========  ====  ======  =============  ===========  ===========
 
 The SRAM clock pins are fed one tree level ahead of the registers on purpose, so they set the earliest arrival
@@ -464,15 +470,15 @@ edge, that is at the arrival at the block's clock pin plus the block's insertion
 carry that insertion delay as minimum and maximum clock tree paths of ``core_clk`` and ``hclk``, and a tree
 builder that reads them balances to them.
 
-.. table:: Clocks in the timing models, at 20 ps input slew (run R11, commit fe641ae)
+.. table:: Clocks in the timing models, at 20 ps input slew (run R12, commit 7083f65)
 
    ========  ======  ==================  ==================  ===================
    Clock     Corner  Insertion min (ps)  Insertion max (ps)  Minimum period (ps)
    ========  ======  ==================  ==================  ===================
    core_clk  SS      166.6               221.3               959.5
-   hclk      SS      74.9                81.6                489.3
+   hclk      SS      75.5                82.1                651.3
    core_clk  FF      101.9               141.5               633.7
-   hclk      FF      45.8                49.8                253.0
+   hclk      FF      46.1                50.0                318.6
    ========  ======  ==================  ==================  ===================
 
 Any skew between the chip's registers and the block's port registers comes out of the port margins below.
@@ -562,40 +568,40 @@ sign-off's timing reports, with the budget as the external delay. A setup margin
 budget the chip's side may be. A hold margin is how far before the edge the chip's data may change, through
 clock skew for instance. None of these worst paths starts or ends at an SRAM.
 
-.. table:: Port margins in func mode, in ps (run R11, commit fe641ae)
+.. table:: Port margins in func mode, in ps (run R12, commit 7083f65)
 
    =================  ===  ============  ========  ========  =======  =======
    Interface          Dir  Budget (ns)   Setup SS  Setup FF  Hold SS  Hold FF
    =================  ===  ============  ========  ========  =======  =======
-   Source stream      in   0.5           +155.1    +302.7    +82.6    +33.5
-   Source stream      out  0.5           +165.6    +293.1    +232.8   +112.2
-   Prediction stream  in   0.4           +237.5    +396.7    +54.7    +21.5
-   Prediction stream  out  0.4           +247.8    +392.0    +221.1   +106.7
-   Result             in   0.45          +174.8    +338.9    +62.4    +28.2
-   Result             out  0.45          +166.3    +324.1    +136.4   +60.5
-   AHB-Lite           in   1             +553.6    +772.0    +92.4    +35.9
-   AHB-Lite           out  1             +781.0    +884.0    +130.5   +58.6
-   Scan chains        in   0.5           +211.0    +344.0    +66.2    +29.3
-   Scan chains        out  0.5           +167.9    +327.7    +169.5   +76.1
-   Core reset         in   not budgeted  +850.7    +922.5    none     none
+   Source stream      in   0.5           +154.1    +302.7    +81.6    +33.5
+   Source stream      out  0.5           +166.6    +293.1    +233.8   +112.2
+   Prediction stream  in   0.4           +236.5    +396.7    +53.7    +21.5
+   Prediction stream  out  0.4           +248.8    +391.9    +222.1   +106.7
+   Result             in   0.45          +173.8    +338.9    +61.3    +28.2
+   Result             out  0.45          +167.1    +323.9    +137.4   +60.5
+   AHB-Lite           in   1             +467.0    +732.9    +92.9    +34.9
+   AHB-Lite           out  1             +761.7    +876.5    +130.4   +58.5
+   Scan chains        in   0.5           +210.0    +344.0    +65.2    +29.3
+   Scan chains        out  0.5           +168.9    +327.7    +170.5   +76.1
+   Core reset         in   not budgeted  +850.5    +922.5    none     none
    =================  ===  ============  ========  ========  =======  =======
 
-.. table:: Port margins in scan mode, in ps (run R11, commit fe641ae)
+.. table:: Port margins in scan mode, in ps (run R12, commit 7083f65)
 
    =================  ===  ===========  ========  ========  =======  =======
    Interface          Dir  Budget (ns)  Setup SS  Setup FF  Hold SS  Hold FF
    =================  ===  ===========  ========  ========  =======  =======
-   Source stream      in   2            +7684.8   +7842.9   +81.7    +33.3
-   Source stream      out  2            +5681.1   +5802.0   +224.5   +112.4
-   Prediction stream  in   2            +7712.8   +7843.8   +53.8    +21.3
-   Prediction stream  out  2            +5667.3   +5800.8   +222.0   +106.9
-   Result             in   2            +7637.7   +7790.6   +61.5    +28.0
-   Result             out  2            +5631.8   +5782.9   +137.3   +60.7
-   AHB-Lite           in   2            +7533.1   +7758.3   +74.5    +26.9
-   AHB-Lite           out  2            +7784.0   +7887.8   +130.9   +57.7
-   Scan chains        in   2            +7710.1   +7843.8   +65.3    +29.1
-   Scan chains        out  2            +7668.8   +7827.9   +170.4   +76.3
-   Core reset         in   2            +5631.8   +5782.9   +71.9    +28.0
+   Source stream      in   2            +7686.3   +7842.9   +83.3    +33.3
+   Source stream      out  2            +5681.0   +5801.9   +224.6   +112.4
+   Prediction stream  in   2            +7714.3   +7843.8   +55.4    +21.3
+   Prediction stream  out  2            +5667.3   +5800.8   +220.5   +106.9
+   Result             in   2            +7639.2   +7790.6   +63.0    +28.0
+   Result             out  2            +5631.5   +5782.8   +135.7   +60.7
+   AHB-Lite           in   2            +7448.6   +7719.6   +76.0    +25.6
+   AHB-Lite           out  2            +7762.6   +7880.0   +129.7   +57.9
+   Scan chains        in   2            +7711.6   +7843.8   +66.9    +29.1
+   Scan chains        out  2            +7667.2   +7827.9   +168.9   +76.3
+   Core reset         in   2            +5631.5   +5782.8   +72.5    +27.3
    =================  ===  ===========  ========  ========  =======  =======
 
 The core reset has no hold figure in functional mode because its removal check is dropped there. Setup in
@@ -617,7 +623,7 @@ The Liberty views model functional mode, ``gpm_SS.lib`` at SS (0.63 V, 100 C) an
 * a minimum period and a minimum pulse width on ``core_clk`` and ``hclk``
 * the insertion delay of each clock, as minimum and maximum clock tree paths
 
-.. table:: Arcs of the timing models (run R11, commit fe641ae)
+.. table:: Arcs of the timing models (run R12, commit 7083f65)
 
    ======  ============  ===========  ===============  ==============  ===========
    Corner  Setup checks  Hold checks  Clock to output  Minimum period  Pulse width
@@ -626,7 +632,7 @@ The Liberty views model functional mode, ``gpm_SS.lib`` at SS (0.63 V, 100 C) an
    FF      205           205          172              2               2
    ======  ============  ===========  ===============  ==============  ===========
 
-These inputs have no arcs (run R11, commit fe641ae): hburst[2:0], hmastlock, hprot[3:0], htrans[0], hwdata[31:4], scan_en, test_mode.
+These inputs have no arcs (run R12, commit 7083f65): hburst[2:0], hmastlock, hprot[3:0], htrans[0], hwdata[31:4], scan_en, test_mode.
 They are the inputs that the slave ignores and the two test controls.
 
 The views were written from the functional constraints without ``set_driving_cell``, so that the chip's own
@@ -681,15 +687,15 @@ Test
 ``test_mode`` is 1, the bus domain runs on ``core_clk``, the reset pins reach the logic directly, and
 ``scan_en`` at 1 shifts. Shift runs at 100 MHz on ``core_clk``.
 
-Every flop but those of the two reset synchronizers and the 24 spare flops is on one of 16 chains, and the SRAMs
-are outside them.
+Every flop but those of the two reset synchronizers and the 24 spare flops (one of which holds STATUS.error from
+release 1.2) is on one of 16 chains, and the SRAMs are outside them.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and a buffer drives ``scan_out[i]`` from the chain's last
 flop. The scan flops have only an inverted output, so the data inverts at every flop. A chain of even length
 therefore passes the data through unchanged and one of odd length inverts it, and a bit reaches
 ``scan_out[i]`` after exactly as many shift cycles as the chain has flops. No chain ends on the first stage
 of a synchronizer.
 
-.. table:: Scan chains, shift simulation SHIFT PASS (run R11, commit fe641ae)
+.. table:: Scan chains, shift simulation SHIFT PASS (run R12, commit 7083f65)
 
    =====  =====  ========================  ==============  ===============  ================
    Chain  Flops  scan_out against scan_in  scan_in x (um)  scan_out x (um)  Shift simulation
@@ -780,7 +786,7 @@ corner: the technology and cell LEFs, ``gpm.lef``, the corner's cell Liberty and
 builds a top with one gpm whose pins are ports of the same names, links it and counts the model's arcs. It
 fails on a view that is missing or empty, a LEF without the macro gpm, a Liberty without the cell gpm in the
 library ``gpm_CORNER``, pins that differ between the two views, or a model without setup or clock-to-output
-arcs. For run R11 it printed:
+arcs. For run R12, on the ECO's views, it printed the same lines as for run R11:
 
 .. code-block:: text
 
@@ -792,14 +798,21 @@ These were not checked:
 * the LEF against the GDS
 * the timing models against flat timing of a chip that holds the block's netlist and parasitics
 * the SPEF against sign-off's own extraction, and the written SDC files against the source constraints
-* the GDS with the SRAM layouts merged, and DRC outside the windows that sign-off sampled
+* the GDS with the SRAM layouts merged, and DRC outside the windows that sign-off sampled, apart from the
+  region that release 1.2 changed, which ``make eco-drc`` checked for the rules of its layers
 
 Figures of a later run
 ----------------------
 
-Every table of this guide that names a run is printed from ``build/gpm`` and ``build/signoff-full`` by::
+Every table of this guide that names a run is printed from the released database and its sign-off run. For
+release 1.2 that is the ECO's::
 
-   python3 scripts/integration_figures.py --run R11 --commit fe641ae
+   python3 scripts/integration_figures.py --run R12 --commit 7083f65 --final build/gpm/eco1 \
+     --views build/gpm/eco1/views --signoff build/signoff-eco1 --shift-log build/sim-eco1/shift/shift.log \
+     --config signoff/gpm_eco1.toml
+
+Without ``--final``, ``--views`` and ``--signoff`` it prints release 1.1's database, ``build/gpm/final``, with
+``build/signoff-full``.
 
 The script refuses a sign-off run that did not judge the DEF of the build. After a new run, print the tables
 with that run's name and commit and put them in place of these. The read-back lines come from the manifest of

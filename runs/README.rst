@@ -24,10 +24,13 @@ R08   153db3a    sign-off      +41.0     0        +15.6     0        0     39,64
 R09   93579fc    sign-off      +30.4     0        +15.0     0        0     39,658   6,706   r09_pins_fixed.rst
 R10   3fe0a58    sign-off      +47.2     0        +15.0     0        0     39,658   6,706   r11_release.rst
 R11   fe641ae    sign-off      +47.2     0        +15.0     0        0     39,658   6,706   r11_release.rst
+R12   7083f65    ECO sign-off  +47.2     0        +15.0     -        0     39,658   6,706   r12_release.rst
 ===== ========== ============= ========= ======== ========= ======== ===== ======== ======= ========================
 
 Cells and area are the synthesized netlist's for the placement runs and
 the placed standard cells (without taps and fill) for the sign-off runs.
 R01 placed an RTL snapshot of the working tree that was never committed as
 such; its result path was rewritten before the RTL's first commit. The hold
-figures of R01 to R03 are at SS before the clock tree.
+figures of R01 to R03 are at SS before the clock tree. R12 is release 1.1's database with the metal-only ECO of
+release 1.2; its incremental global route reports no overflow figure, and its
+router markers are those of the ECO's detailed route.

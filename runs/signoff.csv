@@ -16,3 +16,20 @@ gpm,setup_slack_ns,0.047226
 gpm,synth_cells,33968
 gpm,timed_endpoints,50734
 gpm,wire_length_um,306867
+gpm_eco1,bench_cu64_cycles,3084
+gpm_eco1,bench_cu8_cycles,128
+gpm_eco1,bench_lanes,8
+gpm_eco1,cell_area_um2,6706.04
+gpm_eco1,core_area_um2,32836.5
+gpm_eco1,die_area_um2,34450.8
+gpm_eco1,excepted_endpoints,70
+gpm_eco1,exceptions,12
+gpm_eco1,hold_slack_ns,0.014964
+gpm_eco1,max_delays_ns,1
+gpm_eco1,period_ns,1
+gpm_eco1,power_mw,73.1552
+gpm_eco1,region_rate,1.00391
+gpm_eco1,setup_slack_ns,0.047226
+gpm_eco1,synth_cells,33546
+gpm_eco1,timed_endpoints,50736
+gpm_eco1,wire_length_um,307171

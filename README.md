@@ -13,6 +13,49 @@ The routed layout, drawn without the power grid: the four sample-bank columns on
 banks on the east edge, the region array and pair stage between them, and the sensor keep-out at the
 north-east corner.
 
+## Release 1.2
+
+Release 1.2 of gpm is commit `7083f65`, run R12 ([runs/r12_release.rst](runs/r12_release.rst)). It adds
+STATUS bit [3], `error`, a sticky flag that reads 1 once the block has given an ERROR response since the later
+of the last bus reset and the last STATUS read that got OKAY, so that driver software can check a burst of
+register accesses with one read ([doc/interface.rst](doc/interface.rst), sections Registers and Requests that
+meet). It is made the way a late fix after tape-out preparation is made: release 1.1's RTL, testbench and flow
+stay as they are, and `make signoff` still rebuilds R11's database, whose final DEF it checks by sha256. The RTL
+and testbench changes are patches in `eco/`, which make applies to a copy in `build/eco1/`, and
+`flow/eco_spares.tcl` wires the flag on ten spare cells of R11's routed database and routes only the 22 nets
+that it touches ([doc/eco1.rst](doc/eco1.rst)). No cell is added, removed, moved or resized, and only the metal
+and via layers M2 to M7 and V1 to V6 change.
+
+From a clean clone with an empty build folder, `make signoff SIGNOFF_ARGS=--record` rebuilt release 1.1's
+database with the final DEF of R11 (sha256 `d5a653e3…d2c1d9ee1`) and gave `SIGNOFF PASS gpm: 28 passed`, built
+the ECO on it and gave `SIGNOFF PASS gpm_eco1: 29 passed`, and every own check of both passed, among them the
+ECO netlist's register-paired proof against the patched RTL (`make eco-equiv`), the mask XOR, the shift
+simulation through all 16 chains and the four-state reset simulation. `signoff run --release` gave `SIGNOFF PASS
+gpm: 29 passed` and `SIGNOFF PASS gpm_eco1: 30 passed`, and `make handoff` built every view from the ECO's
+database and read them back. The ECO's own targets stand in `signoff/gpm_eco1.toml` as goals, and sign-off's
+frozen check met them: 0 cells added, removed, moved or resized, and the 22 rerouted nets of the edit plan.
+
+Against release 1.1 (run R11), on the same build:
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Spare cells free | 264 in 24 groups | 254, with 22 groups untouched |
+| Functional flops | 9,702 | 9,703 (the flag, on no scan chain) |
+| Signal wire | 306,867 um | 307,171 um (sign-off); 303.9 um added on 22 nets |
+| Changed mask layers | - | M2 to M7 and V1 to V6 |
+| core_clk setup at SS, hold at FF (func) | +47.2 ps, +15.0 ps | +47.2 ps, +15.0 ps |
+| hclk setup at SS, func | +553.6 ps | +467.0 ps (the new path into `read_data[3]`) |
+| Power on the workload at SS | 73.154 mW | 73.155 mW |
+| Static IR drop at SS, VDD | 0.436% | 0.436% |
+| Kit's rules over the changed region and 5 um, flat | 5,170 markers | 5,186: +16 V5.M6.AUX.2, a rule that stock blocks break too, one at each added V5 |
+
+The ECO does not meet the aim of adding no DRC marker at all: every V5 via on an M6 wire breaks V5.M6.AUX.2,
+and the router could not keep the touched nets below M6. The abstract's outline, pins and macros are unchanged,
+but its obstructions on M2 to M7 follow the new wires, so a chip router must read the new LEF.
+
+The chip team's guide, [doc/integration.rst](doc/integration.rst), has the register change, the changed mask
+layers, the spare cells left and the views to read again in its section Release 1.2.
+
 ## Release 1.1
 
 Release 1.1 of gpm is commit `fe641ae`, built as run R11 ([runs/r11_release.rst](runs/r11_release.rst)) from a
@@ -49,13 +92,15 @@ gpm: 27 passed` and `--release` `SIGNOFF PASS gpm: 28 passed`; its register-pair
 
 ## Targets and results
 
-Figures come from the release run R11 in [runs/](runs/README.rst), commit `fe641ae`, at SS (0.63 V, 100 C)
-and FF with 5% OCV, as sign-off's own reports give them.
+Figures come from the release run R12 in [runs/](runs/README.rst), commit `7083f65`, on the released database,
+release 1.1's layout with the metal-only change of release 1.2, at SS (0.63 V, 100 C) and FF with 5% OCV, as
+sign-off's own reports give them; the hclk hold figure comes from the flow's timer (`make clock-slack`), which
+times each clock alone.
 
 | Target | Limit | Result |
 |---|---|---|
 | core_clk setup at SS, func | 1.0 GHz, 30 ps uncertainty | +47.2 ps (release 1.0: +32.8 ps) |
-| hclk setup at SS, func | 500 MHz | +553.6 ps |
+| hclk setup at SS, func | 500 MHz | +467.0 ps (release 1.1: +553.6 ps) |
 | core_clk hold at FF, func | 10 ps (specification) | +15.0 ps |
 | hclk hold at FF, func | 10 ps | +18.2 ps |
 | core_clk setup at SS, scan | 100 MHz | +5,631.8 ps |
@@ -72,28 +117,39 @@ and FF with 5% OCV, as sign-off's own reports give them.
 | Static IR drop at SS | at most 3% per rail | 0.44% (2.75 mV) on VDD, 0.35% (2.23 mV) on VSS, fed over every M9 supply pin |
 | Utilization (cells and macros over the core less the keep-out) | 53% | 53.1% |
 | Outline | 34,451 um2, fixed at RTL freeze | die 224.64 x 153.36 um (34,451 um2), core 220.32 x 149.04 um (1.48:1) |
-| Size | about 50,000 placed cells (planned) | 39,658 placed cells at L = 8, the top of the range, with 2,277 hold cells and 264 spare cells; the planned size is corrected to about 40,000 |
+| Size | about 50,000 placed cells (planned) | 39,658 placed cells at L = 8, the top of the range, with 2,277 hold cells and 264 spare cells, 10 of them used by release 1.2; the planned size is corrected to about 40,000 |
 | Keep-out | 30 x 30 um at the north-east corner, no cells or M1 to M7 shapes | met, and open in the abstract |
 | Pins | streams west, results and AHB-Lite south, scan north | met, every signal pin where release 1.0 had it |
 | Routing layers | signals on M1 to M7, supplies on M8 and M9 | met |
-| Whole-die V7 to V8 rules of the kit's deck | no markers | 18 V7.M8.AUX.2 markers, every other rule 0 (R11 GDS) |
+| Whole-die V7 to V8 rules of the kit's deck | no markers | 18 V7.M8.AUX.2 markers, every other rule 0 (R11 GDS; release 1.2 leaves V7 to M9 unchanged) |
 | Coverage | 90% of lines and branches | 100% and 100% |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20; the own gate activity simulation refuses both survivors |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 19 of 20; the own gate activity simulation refuses both survivors. Hand mutants of the release 1.2 flag: 8 of 13 caught, 2 of the 5 survivors proved equal to the patched RTL, 3 unproved (`make eco-mutants`, `eco-mutants-equiv`, run R12) |
 
 SRAM timing rests on the macros' typical-only views (derated by 10%), so every figure that includes an SRAM
 path is an estimate.
 
 ## Status
 
-Closed: the specification, interface and review table (DR-01 to DR-15), the bit-exact model, the full RTL at
-L = 8, the testbench with coverage and mutants, the gate activity simulation, the constraints of both modes,
-the flow from synthesis through scan, the scan-enable tree, clock tree, routing, ECO and GDS to every hand-off
+Closed: the specification, interface and review table (DR-01 to DR-20), the bit-exact model, the full RTL at L
+= 8, the testbench with coverage and mutants, the gate activity simulation, the constraints of both modes, the
+flow from synthesis through scan, the scan-enable tree, clock tree, routing, ECO and GDS to every hand-off
 view, RTL freeze, the outline in the locked limits, hold of 10 ps or more at FF on every port path and every
 register path in both modes, the grid's M8 and M9 rules, the register-paired proof of the final netlist, the
-hold cells under 3,000, spare cells, and fixed pins. Nothing stands in `signoff/pending`.
+hold cells under 3,000, spare cells, and fixed pins; for release 1.2, the sticky error flag as RTL and
+testbench patches, its metal-only ECO on ten spare cells with its own sign-off configuration and goals, the ECO
+netlist's register-paired proof against the patched RTL, the mask XOR, the kit's rules over the changed region,
+and the hand-off from the ECO's database. Nothing stands in `signoff/pending`.
 
 Weak points:
 
+- Release 1.2 adds 16 markers of V5.M6.AUX.2, one at each V5 via of its new wires. The rule is one that stock
+  blocks break too (every V5 on an M6 wire breaks it), but the ECO's aim of no added marker is not met for it.
+- Sign-off's DRC sample covered 50.5% of the region that release 1.2 changed; the own flat run of the changed
+  layers' rules (`make eco-drc`) covers all of it.
+- The flag's spare flop has no scan input and is on no chain, and no bench run mixes ERROR traffic with random
+  core resets.
+- Three hand mutants of the flag survive the bench and stay unproved by the equivalence check; by reasoning, no
+  port can tell them from the design (runs/r12_release.rst, section Hand mutants of the flag).
 - The two surviving mutants force a clock gate's enable on. The sign-off bench may not reach inside the
   design, so only the own gate activity simulation catches them.
 - The spread of `core_clk` at the registers grew with the new netlist, from 52.5 to 63.4 ps at SS, derates
@@ -111,7 +167,8 @@ Weak points:
   bump map yet.
 
 RTL freeze was declared at commit `6143660`. Release 1.1 changes the RTL once since, in the mask generator, with
-the reason in the specification's section RTL freeze.
+the reason in the specification's section RTL freeze. Release 1.2 leaves `rtl/` and `tb/` as they are and changes
+the RTL and testbench only by the patches in `eco/`.
 
 ## Using the repository
 
@@ -129,7 +186,8 @@ repository. Results go to `build/`.
 | `make handoff` | Every hand-off view of the released (ECO) database in `build/handoff/`, read back, with a manifest |
 | `make eco-copy`, `eco-synth`, `eco-bench` | The RTL and testbench patches of `eco/` applied to a copy in `build/eco1/`, its resynthesis (the equivalence reference) and its bench (run by `make ci`) |
 | `make eco-layout`, `eco-gds` | The spare-cell change on release 1.1's final database, with its timing and stream |
-| `make base-def`, `eco-figures`, `mask-diff`, `mask-diff-fail`, `eco-drc`, `eco-drc-sample`, `eco-equiv`, `eco-abstract`, `clock-slack` | The ECO's own checks and figures (all but `clock-slack` run by `make signoff`) |
+| `make base-def`, `eco-figures`, `mask-diff`, `mask-diff-fail`, `eco-drc`, `eco-drc-sample`, `eco-equiv`, `eco-equiv-fail`, `eco-abstract`, `clock-slack` | The ECO's own checks and figures (all but `eco-equiv-fail` and `clock-slack` run by `make signoff`; `eco-equiv-fail` proves the ECO netlist against release 1.1's RTL and must fail) |
+| `make eco-mutants`, `eco-mutants-equiv` | 13 hand mutants of the flag's logic, each a copy of the patched RTL through the sign-off bench, and the proof of each survivor against the ECO netlist; each fails while a mutant survives or stays unproved, as 3 do (runs/r12_release.rst) |
 | `make gate-sim`, `gate-sim-fail` | The gate activity simulation, and its refusal of RTL copies with a clock gate held open |
 | `make equiv-final` | The register-paired proof of the final netlist (run by `make signoff`) |
 | `make hold-cells`, `clock-spread` | The hold cells of the final design by class, and the clock arrival by sink kind (run by `make signoff`) |
