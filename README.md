@@ -11,7 +11,8 @@ with about 39,700 placed cells and ten SRAM macros.
 
 The routed layout, drawn without the power grid: the four sample-bank columns on the west, the two result
 banks on the east edge, the region array and pair stage between them, and the sensor keep-out at the
-north-east corner.
+north-east corner. It is drawn from release 1.1's database; release 1.2 adds 303.9 um of wire on M2 to M7 within
+x 88 to 124 um and y 3 to 30 um, and moves no cell.
 
 ## Release 1.2
 
