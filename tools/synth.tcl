@@ -39,7 +39,7 @@ close $list
 read_rtl -top gpm {*}$sources
 
 # Constrain and build
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+read_sdc -read_dir /opt/signoff -read_dir constraints/func $::env(SDC_FILE)
 synthesize -stages $out/stages
 
 # Write the netlist and reports

@@ -47,3 +47,12 @@ EQUIV_SUMMARY = grep -h -E '\[$(EQUIV_TOOL)\] (Verdict|diagnosis|No difference)'
 SIM_THREADS ?= 4
 SIM_RTL = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed 1 --top {top} -f {files} {args}
 SIM_NETLIST = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed 1 -nospecify --top {top} -f {files} {args}
+
+# Sequential proof of a hand mutant of the host against the patched host
+# The proof script fills in the braces and splits the job at each bar. The candidate is the open tool's gate
+# view, since the checker refuses word cells in a candidate, and every x there is already 0.
+MUTANT_REFERENCE = $(SYNTH_TOOL) ref --top {top} -o {out} {files}
+MUTANT_EQUIV = $(EQUIV_TOOL) --config {job}
+MUTANT_EQUIV_JOB = input_paths:|  - [{golden}, {boxes}]|  - [{candidate}, {boxes}]|verilog_design1_top: {top}|\
+  verilog_design2_top: {top}|mode: reset|reset: {bus_rst_n: 0}|reset_cycles: 1|golden_x: free|coarse_cells: true|\
+  fine_cells: both|clock: [clk]|budget_wall_s: 600|threads: 4|report_json: {report}|log_file: {log}
