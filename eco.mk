@@ -225,3 +225,29 @@ eco-mutants-equiv: $(ECO_RUN)/gpm.odb
 	  case "$$verdict" in "Verdict: EQUIVALENT") ;; *) unproved=$$((unproved + 1));; esac; \
 	done; \
 	echo "eco-mutants-equiv: $$unproved surviving mutants not proved equal"; test $$unproved -eq 0
+
+# Decide the hand mutants by sequential proofs against the patched RTL from the bus reset: an induction of
+# the open tools with a written invariant, held to the equivalence checker both ways. The bench's catches
+# must prove different, and the two survivors that eco-mutants-equiv proves must prove equal.
+MUTANT_PROOF_OUT = build/mutant-proof
+MUTANT_PROOF = $(PYTHON) scripts/mutant_proof.py --copy $(ECO_COPY) --mutants tests/cases/$(ECO_NAME)_mutants/mutants.txt \
+  --reference "$(MUTANT_REFERENCE)" --checker "$(MUTANT_EQUIV)" --job "$(MUTANT_EQUIV_JOB)"
+
+.PHONY: eco-mutants-proof eco-mutants-proof-fail
+eco-mutants-proof: $(ECO_COPY)/design.json
+	$(MUTANT_PROOF) --out $(MUTANT_PROOF_OUT)/proof --plain \
+	  --decide no_write_pending no_bus_ready no_access_error \
+	  --equivalent no_hwrite clear_first \
+	  --different any_address set_any_cycle set_not_ready no_set no_clear no_bus_reset bit3_zero bit4_flag
+
+# The same script must refuse a caught mutant named as equivalent, and a weakened invariant
+eco-mutants-proof-fail: $(ECO_COPY)/design.json
+	@mkdir -p $(MUTANT_PROOF_OUT)
+	! $(MUTANT_PROOF) --out $(MUTANT_PROOF_OUT)/fail-caught --equivalent any_address \
+	  > $(MUTANT_PROOF_OUT)/fail-caught.log 2>&1
+	grep -q "any_address: DIFFERENT at cycle" $(MUTANT_PROOF_OUT)/fail-caught.log
+	grep -q "any_address: expected EQUIVALENT" $(MUTANT_PROOF_OUT)/fail-caught.log
+	! $(MUTANT_PROOF) --out $(MUTANT_PROOF_OUT)/fail-weakened --decide no_write_pending --spoil-invariant \
+	  --induction-depth 1 > $(MUTANT_PROOF_OUT)/fail-weakened.log 2>&1
+	grep -q "no_write_pending: UNDECIDED" $(MUTANT_PROOF_OUT)/fail-weakened.log
+	@echo "eco-mutants-proof-fail: the script refused both"
