@@ -14,13 +14,19 @@ RTL_FILES ?= rtl/files.f
 RTL_SOURCES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_FILES))
 SDC_FUNC ?= constraints/func/gpm.sdc
 SDC_SCAN ?= constraints/scan/gpm.sdc
-SDC_FILES = $(wildcard constraints/func/*.sdc constraints/scan/*.sdc)
+SDC_func = $(SDC_FUNC)
+SDC_scan = $(SDC_SCAN)
+SDC_FILES = $(sort $(wildcard constraints/func/*.sdc constraints/scan/*.sdc $(dir $(SDC_FUNC))*.sdc))
 SIGNOFF_CONFIG ?= signoff/gpm.toml
+
+# A speed grade's own layout settings, read after flow/settings.tcl (grade.mk sets them)
+GRADE_SETTINGS ?=
+export GRADE_SETTINGS
 
 include tools/tools.mk
 
 STAGE_KEY = $(PYTHON) scripts/stage_key.py
-LAYOUT_SCRIPTS := flow/settings.tcl flow/setup.tcl
+LAYOUT_SCRIPTS := flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS)
 
 
 .PHONY: model-test check-tests bench-full
@@ -37,7 +43,7 @@ place: $(RUN)/place/gpm.odb
 
 # Synthesize at the slow corner
 $(RUN)/synth/key: FORCE
-	@$(STAGE_KEY) $@ tools/synth.tcl tools/tools.mk flow/settings.tcl $(SDC_FUNC) \
+	@$(STAGE_KEY) $@ tools/synth.tcl tools/tools.mk flow/settings.tcl $(GRADE_SETTINGS) $(SDC_FILES) \
 	  scripts/netlist_cells.py --list $(RTL_FILES) --text "$(RTL_FILES) $(SDC_FUNC)"
 
 $(RUN)/synth/gpm.v: $(RUN)/synth/key
@@ -64,7 +70,7 @@ $(RUN)/floorplan/gpm.odb: $(RUN)/floorplan/key
 
 # Place globally, stitch the chains, repair, legalize and time
 $(RUN)/place/key: $(RUN)/floorplan/gpm.odb FORCE
-	@$(STAGE_KEY) $@ $(RUN)/floorplan/key $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan.tcl \
+	@$(STAGE_KEY) $@ $(RUN)/floorplan/key $(SDC_FILES) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan.tcl \
 	  flow/spares.tcl flow/report.tcl
 
 $(RUN)/place/gpm.odb: $(RUN)/place/key
@@ -161,7 +167,7 @@ $(VIEWS)/gpm.lef: $(FINAL_DIR)/gpm.odb flow/views.tcl
 $(VIEWS)/gpm_func.sdc $(VIEWS)/gpm_scan.sdc: $(VIEWS)/gpm_%.sdc: $(FINAL_DIR)/gpm.odb flow/views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS)
 	RESULTS_DIR=$(VIEWS) INPUT_DB=$(FINAL_DIR)/gpm.odb VIEW=sdc VIEW_FILE=$@ \
-	  VIEW_SDC=constraints/$*/gpm.sdc SPEF_FILE=$(FINAL_DIR)/gpm_SS.spef \
+	  VIEW_SDC=$(SDC_$*) SPEF_FILE=$(FINAL_DIR)/gpm_SS.spef \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/sdc_$*.log; exit 1)
 
 # The timing models take their inputs' drive from the parent, so their SDC has no driving cell
@@ -227,8 +233,10 @@ equiv-final: $(RUN)/final/gpm.odb
 	  echo "equiv-final: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
 
 # Constraints and taps by sign-off before routing
+EARLY_OUT ?= build/signoff-early
+
 early: $(RUN)/place/gpm.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(RUN)/place/gpm.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(RUN)/place/gpm.def --out $(EARLY_OUT)
 
 # Floorplan and scan targets on the placed design
 check: $(RUN)/place/gpm.odb
@@ -312,16 +320,25 @@ FINAL_CHECKS += "$(MAKE) --no-print-directory shift-sim NETLIST=$(RUN)/final/gpm
   "$(MAKE) --no-print-directory gate-sim-fail"
 endif
 
-# Rebuild every result, run the sign-off command in full, then the own checks, first for release
-# 1.1's database and then for the ECO built on it (SIGNOFF_ARGS=--record renews runs/signoff.csv)
-signoff: final views
+# Run the sign-off command in full on one configuration's final database, then the own checks
+SIGNOFF_OUT ?= build/signoff-full
+
+.PHONY: signoff-design
+signoff-design: final views
 	@failed=0; \
-	echo "signoff: signoff run $(SIGNOFF_CONFIG) --out build/signoff-full"; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	echo "signoff: signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	for check in $(FINAL_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $$check || { echo "signoff: failed: $$check"; failed=$$((failed + 1)); }; \
 	done; \
+	echo "signoff: $(SIGNOFF_CONFIG): $$failed failed"; test $$failed -eq 0
+
+# Rebuild every result and sign off release 1.1's database, the ECO built on it and the 1.2 GHz
+# grade, each with its own checks (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+signoff: final views
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-design || failed=$$((failed + 1)); \
 	echo "signoff: make eco-build"; \
 	if $(MAKE) --no-print-directory eco-build; then \
 	  echo "signoff: signoff run $(ECO_CONFIG) --out build/signoff-$(ECO_NAME)"; \
@@ -331,6 +348,8 @@ signoff: final views
 	    $$check || { echo "signoff: failed: $$check"; failed=$$((failed + 1)); }; \
 	  done; \
 	else echo "signoff: failed: make eco-build"; failed=$$((failed + 1)); fi; \
+	echo "signoff: make grade-signoff"; \
+	$(MAKE) --no-print-directory grade-signoff || failed=$$((failed + 1)); \
 	echo "signoff: $$failed failed"; test $$failed -eq 0
 
 # Slack and limits only, between layouts
@@ -348,7 +367,7 @@ model-test:
 # Own netlist checks on their good and bad cases
 check-tests:
 	@mkdir -p build/checks
-	cp tests/cases/checks/*.v tests/cases/checks/*.def tests/cases/checks/drc_*.txt build/checks/
+	cp tests/cases/checks/*.v tests/cases/checks/*.def tests/cases/checks/drc_*.txt tests/cases/checks/*.tsv build/checks/
 	cd build/checks && $(PYTHON) $(CURDIR)/scripts/check_depth.py depth_good.v --lanes 8 --words 2
 	cd build/checks && ! $(PYTHON) $(CURDIR)/scripts/check_depth.py depth_bad.v --lanes 8 --words 2
 	cd build/checks && $(PYTHON) $(CURDIR)/scripts/check_fanout.py fanout_good.def
@@ -359,6 +378,8 @@ check-tests:
 	  --stock drc_stock.txt --out drc_good.out
 	cd build/checks && ! $(PYTHON) $(CURDIR)/scripts/drc_compare.py drc_base.txt drc_eco_bad.txt \
 	  --stock drc_stock.txt --out drc_bad.out
+	cd build/checks && $(PYTHON) $(CURDIR)/scripts/grade_classes.py grade_classes_good.tsv
+	cd build/checks && ! $(PYTHON) $(CURDIR)/scripts/grade_classes.py grade_classes_bad.tsv
 	@echo "check-tests: each check passed its good case and refused its bad one"
 
 # Testbench, coverage and mutants on the RTL, as CI runs them
@@ -368,7 +389,7 @@ bench-full:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff-bench-full
 
 # Everything that CI runs, each step tried even after a failure
-CI_STEPS = model-test check-tests bench-full eco-bench place equiv early check check-fail
+CI_STEPS = model-test check-tests bench-full eco-bench place equiv early check check-fail grade-ci
 ifneq ($(wildcard sim.mk),)
 CI_STEPS += gate-sim gate-sim-fail
 endif
@@ -386,6 +407,7 @@ ci:
 # Release 1.2 hands off the ECO's database.
 HANDOFF ?= build/handoff
 HANDOFF_FROM ?= $(ECO_RUN)
+CLONE_RECORD ?= runs/clones.rst
 HANDOFF_FILES = gpm.gds gpm.lef gpm_SS.lib gpm_FF.lib gpm.v gpm_SS.spef gpm_FF.spef gpm_func.sdc gpm_scan.sdc \
   clones.rst
 READBACK_DIR ?= $(HANDOFF)
@@ -402,7 +424,8 @@ handoff-views: $(FINAL_DIR)/gpm.gds lef liberty sdc netlist spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(FINAL_DIR)/gpm.gds $(FINAL_DIR)/gpm.v $(FINAL_DIR)/gpm_SS.spef $(FINAL_DIR)/gpm_FF.spef \
 	  $(VIEWS)/gpm.lef $(VIEWS)/gpm_SS.lib $(VIEWS)/gpm_FF.lib $(VIEWS)/gpm_func.sdc $(VIEWS)/gpm_scan.sdc \
-	  runs/clones.rst $(HANDOFF)/
+	  $(HANDOFF)/
+	cp $(CLONE_RECORD) $(HANDOFF)/clones.rst
 	$(MAKE) --no-print-directory readback READBACK_DIR=$(HANDOFF)
 	$(PYTHON) scripts/manifest.py $(HANDOFF) $(HANDOFF_FILES) \
 	  --readback $(foreach corner,$(READBACK_CORNERS),$(READBACK_OUT)/readback_$(corner).log)
@@ -426,3 +449,6 @@ clean:
 
 # Release 1.2's ECO on the spare cells
 include eco.mk
+
+# The 1.2 GHz speed grade
+include grade.mk

@@ -5,6 +5,8 @@ SIM_JOBS ?= 4
 NETLIST ?= $(RUN)/place/gpm.v
 SCAN_CHAINS ?= $(dir $(NETLIST))scan_chains.txt
 RESET_RTL_FILES ?= $(RTL_FILES)
+GATE_SIM_OUT ?= build/gate-sim
+GATE_SIM_ARGS ?=
 
 .PHONY: shift-sim reset-sim gate-sim gate-sim-fail coverage mutants gatesim
 
@@ -20,14 +22,14 @@ reset-sim:
 
 # Count the edges of every gated clock of the RTL through each bench run
 gate-sim:
-	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) --out build/gate-sim --command '$(SIM_RTL)'
+	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) $(GATE_SIM_ARGS) --out $(GATE_SIM_OUT) --command '$(SIM_RTL)'
 
 # The same check must refuse copies of the RTL with one clock gate held open
 gate-sim-fail:
-	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) --patch tests/cases/gating/prefix_gate_on.patch --expect-fail \
-	  --out build/gate-sim-fail/prefix_gate_on --command '$(SIM_RTL)'
-	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) --patch tests/cases/gating/stage_gate_on.patch --expect-fail \
-	  --out build/gate-sim-fail/stage_gate_on --command '$(SIM_RTL)'
+	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) $(GATE_SIM_ARGS) --patch tests/cases/gating/prefix_gate_on.patch \
+	  --expect-fail --out $(GATE_SIM_OUT)-fail/prefix_gate_on --command '$(SIM_RTL)'
+	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) $(GATE_SIM_ARGS) --patch tests/cases/gating/stage_gate_on.patch \
+	  --expect-fail --out $(GATE_SIM_OUT)-fail/stage_gate_on --command '$(SIM_RTL)'
 
 # Coverage and mutants of the testbench on the RTL
 coverage mutants:

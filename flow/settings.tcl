@@ -164,3 +164,10 @@ set stage_balance_limit 100
 
 # Hand-off
 set physical_cells {*/FILLER* */DECAP* */TAPCELL*}
+
+# Speed grade
+# A grade's own settings are read last and override these. Release 1.x's build
+# names none, so it reads this file alone.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -18,6 +18,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--copy", required=True, help="folder of the copy, from the project's root")
     parser.add_argument("--patch", nargs="+", required=True, help="patches for patch -p1")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="give a clock of the copy's design description another period")
+    parser.add_argument("--sdc", nargs="+", help="the copy's flow constraints, in place of the project's")
     args = parser.parse_args()
 
     copy = Path(args.copy)
@@ -40,6 +43,19 @@ def main():
     design = json.loads(Path("design.json").read_text())
     design["files"] = [prefix + name for name in design["files"]]
     design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
+
+    # Set another clock period
+    for setting in args.clock:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            sys.exit(f"eco-copy: the design has no clock {port}")
+        try:
+            clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+        except ValueError:
+            sys.exit(f"eco-copy: {setting} gives no period in ns")
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
     (copy / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 
     lines = []

@@ -19,7 +19,7 @@ VERDICT = re.compile(r"^GATE (PASS|FAIL)$")
 SHOWN_FAILURES = 5
 
 
-def patched_copy(sources, patch, folder):
+def patched_copy(sources, patch, folder, root):
     """Copy the listed sources into folder and apply the patch there."""
     if folder.exists():
         shutil.rmtree(folder)
@@ -29,7 +29,7 @@ def patched_copy(sources, patch, folder):
         copy.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source, copy)
         copies.append(str(copy))
-    command = ["patch", "-p1", "--batch", "--forward", "-d", str(folder), "-i", str(Path(patch).resolve())]
+    command = ["patch", "-p1", "--batch", "--forward", "-d", str(folder / root), "-i", str(Path(patch).resolve())]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     print(result.stdout, end="")
     if result.returncode != 0:
@@ -72,6 +72,8 @@ def main():
                         help="simulator command with {top}, {files} and {args} to fill in")
     parser.add_argument("--out", default="build/gate-sim", help="folder for the file list, models and logs")
     parser.add_argument("--patch", help="patch to apply to a copy of the RTL before the runs")
+    parser.add_argument("--patch-root", default=".", help="folder from which the patch's paths count")
+    parser.add_argument("--testbench", default=TESTBENCH, help="the bench's source")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if the gate check fails in every run")
     parser.add_argument("--stdcell", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/verilog/stdcell"))
@@ -83,11 +85,11 @@ def main():
     # copy and patch the RTL where asked
     design = rtl_sources(args.rtl)
     if args.patch:
-        design = patched_copy(design, args.patch, out / "copy")
+        design = patched_copy(design, args.patch, out / "copy", args.patch_root)
         print(f"gate: {args.patch} applied to a copy in {out / 'copy'}")
 
     # write the file list
-    files = cell_models(args.stdcell, out / "models") + MACRO_MODELS + design + [TESTBENCH, CHECKER]
+    files = cell_models(args.stdcell, out / "models") + MACRO_MODELS + design + [args.testbench, CHECKER]
     file_list = out / "files.f"
     file_list.write_text("\n".join(files) + "\n")
     runs = [line.strip() for line in Path(args.runs).read_text().splitlines() if line.strip()]

@@ -5,3 +5,12 @@ design = "design.json"
 synth = "build/gpm/synth/gpm.v"
 def = "build/gpm/final/gpm.def"
 gds = "build/gpm/final/gpm.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func/gpm.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/scan/gpm.sdc"]

@@ -1,12 +1,4 @@
-# Project entries of gpm, shared by release 1.1's configuration and the ECO's
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func/gpm.sdc"]
-
-[[mode]]
-name = "scan"
-sdc = ["constraints/scan/gpm.sdc"]
+# Project entries of gpm, shared by release 1.1's configuration, the ECO's and the 1.2 GHz grade's
 
 # Scan ports in func mode, constrained like the source stream, although
 # case analysis on scan_en leaves them no path to or from a register

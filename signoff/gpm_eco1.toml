@@ -13,6 +13,15 @@ synth = "$copy/synth/gpm.v"
 def = "build/gpm/eco1/gpm.def"
 gds = "build/gpm/eco1/gpm.gds"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func/gpm.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/scan/gpm.sdc"]
+
 # Release 1.1's final database is the start: the change may add wires and vias on the signal
 # layers only, and no cell may be added, removed, moved or resized, fill and taps included
 [frozen]

@@ -1,0 +1,69 @@
+# 1.2 GHz speed grade of gpm
+#
+# The grade is release 1.2's design, with the sticky error flag in logic, built beside release
+# 1.x in a folder of its own with its own constraints and settings. Each grade-STAGE target runs
+# the same stage rule with the grade's variables, so that release 1.x's build reads nothing of it.
+
+GRADE ?= gpm_1200
+GRADE_RUN ?= build/$(GRADE)
+GRADE_COPY = $(GRADE_RUN)/src
+GRADE_SDC_FUNC = constraints/$(GRADE)/func/gpm.sdc
+GRADE_CONFIG = signoff/$(GRADE).toml
+GRADE_PERIOD_NS = 0.833
+GRADE_VARS = RUN=$(GRADE_RUN) RTL_FILES=$(GRADE_COPY)/rtl/files.f SDC_FUNC=$(GRADE_SDC_FUNC) \
+  SIGNOFF_CONFIG=$(GRADE_CONFIG) GRADE_SETTINGS=flow/$(GRADE).tcl SIM_OUT=$(GRADE_RUN)/sim \
+  EQUIV_FINAL_DIR=$(realpath build)/equiv-final-$(GRADE) HANDOFF=build/handoff-$(GRADE) \
+  READBACK_OUT=build/readback-$(GRADE) HANDOFF_FROM=$(GRADE_RUN)/final \
+  SIGNOFF_OUT=build/signoff-$(GRADE) EARLY_OUT=build/signoff-early-$(GRADE) \
+  CLONE_RECORD=runs/clones_$(GRADE).rst GATE_SIM_OUT=$(GRADE_RUN)/gate-sim \
+  GATE_SIM_ARGS="--testbench $(GRADE_COPY)/tb/gpm_tb.sv --patch-root $(GRADE_COPY)"
+GRADE_STAGES = synth floorplan place clock route eco final gds views equiv check check-fail early \
+  equiv-final hold-cells clock-spread shift-sim reset-sim handoff signoff-design
+
+.PHONY: grade-copy $(addprefix grade-,$(GRADE_STAGES)) grade-signoff grade-ci
+
+# Copy release 1.1's RTL and testbench, apply release 1.2's patches, and give core_clk the grade's period
+grade-copy: $(GRADE_COPY)/design.json
+
+$(GRADE_COPY)/key: FORCE
+	@mkdir -p $(GRADE_COPY)
+	@$(STAGE_KEY) $@ $(ECO_PATCHES) design.json $(RTL_FILES) $(RTL_SOURCES) $(wildcard tb/*) \
+	  scripts/eco_copy.py --text "$(GRADE_PERIOD_NS) $(GRADE_SDC_FUNC)"
+
+$(GRADE_COPY)/design.json: $(GRADE_COPY)/key
+	@echo "grade-copy: $(ECO_PATCHES) applied to a copy in $(GRADE_COPY), core_clk at $(GRADE_PERIOD_NS) ns"
+	$(PYTHON) scripts/eco_copy.py --copy $(GRADE_COPY) --patch $(ECO_PATCHES) \
+	  --clock core_clk=$(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_FUNC)
+
+# Run one stage or check of the grade
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_COPY)/design.json
+	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+# Sign-off and own checks of the grade
+grade-signoff: grade-final grade-views
+	@$(MAKE) --no-print-directory signoff-design $(GRADE_VARS)
+
+# What CI runs of the grade: the flow through placement, its proof, sign-off's early run, and
+# the floorplan and scan check with its refusal of a spoiled copy
+GRADE_CI_STEPS = grade-place grade-equiv grade-early grade-check grade-check-fail
+
+grade-ci:
+	@passed=0; failed=0; \
+	for step in $(GRADE_CI_STEPS); do \
+	  echo "grade-ci: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "grade-ci: make $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "grade-ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Time release 1.1's final database with the grade's constraints, and class the failing endpoints
+GRADE_PLAN = build/$(GRADE)-plan
+
+.PHONY: grade-plan
+grade-plan: $(RUN)/final/gpm.odb
+	@mkdir -p $(GRADE_PLAN)
+	RESULTS_DIR=$(GRADE_PLAN) INPUT_DB=$(RUN)/final/gpm.odb CLASS_SDC=$(GRADE_SDC_FUNC) \
+	  SPEF_SS=$(RUN)/final/gpm_SS.spef $(LAYOUT) flow/grade_classes.tcl > $(GRADE_PLAN)/classes.log 2>&1 \
+	  || (tail -20 $(GRADE_PLAN)/classes.log; exit 1)
+	@grep '^grade_classes:' $(GRADE_PLAN)/classes.log
+	$(PYTHON) scripts/grade_classes.py $(GRADE_PLAN)/grade_classes.tsv --out $(GRADE_PLAN)/classes.txt
