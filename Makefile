@@ -97,7 +97,7 @@ $(RUN)/clock/gpm.odb: $(RUN)/clock/key
 	  $(LAYOUT) flow/clock.tcl > $(RUN)/clock/clock.log 2>&1 \
 	  || (tail -20 $(RUN)/clock/clock.log; exit 1)
 	@grep -E '^(clock|timing):' $(RUN)/clock/clock.log
-	-$(PYTHON) scripts/check_clock.py $(RUN)/clock/clock.rpt --out $(RUN)/clock/clock_check.txt
+	-$(PYTHON) scripts/check_clock.py $(RUN)/clock/clock.rpt --settings $(CHECK_SETTINGS) --out $(RUN)/clock/clock_check.txt
 
 # Route globally, repair, route in detail and fill
 route: $(RUN)/route/gpm.odb
@@ -256,9 +256,9 @@ check-fail-routed:
 	@mkdir -p $(RUN)/check-fail
 	sed -E '0,/^ *[0-9.]+ +[0-9.]+ latency$$/s//  100.0   450.0 latency/' $(RUN)/final/clock.rpt \
 	  > $(RUN)/check-fail/clock.rpt
-	! $(PYTHON) scripts/check_clock.py $(RUN)/check-fail/clock.rpt
+	! $(PYTHON) scripts/check_clock.py $(RUN)/check-fail/clock.rpt --settings $(CHECK_SETTINGS)
 	sed -E 's/^(prefix +[0-9]+ +)-?[0-9.]+/\1999.0/' $(RUN)/final/timing.rpt > $(RUN)/check-fail/timing.rpt
-	! $(PYTHON) scripts/check_stages.py $(RUN)/check-fail/timing.rpt
+	! $(PYTHON) scripts/check_stages.py $(RUN)/check-fail/timing.rpt --settings $(CHECK_SETTINGS)
 	@echo "check-fail-routed: both checks refused the spoiled reports"
 
 # Hold cells of the final design by the paths they serve, against the next release's count
@@ -302,13 +302,14 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
 
 # Own checks of the final design, each tried even after a failure
+CHECK_SETTINGS = flow/settings.tcl $(GRADE_SETTINGS)
 FINAL_CHECKS = \
   "$(PYTHON) scripts/check_floorplan.py $(RUN)/final/gpm.def --settings flow/settings.tcl --lef $(LEFS)" \
   "$(PYTHON) scripts/check_fanout.py $(RUN)/final/gpm.def" \
   "$(PYTHON) scripts/check_vt.py $(RUN)/final/gpm.def" \
   "$(PYTHON) scripts/check_depth.py $(RUN)/final/gpm.v" \
-  "$(PYTHON) scripts/check_clock.py $(RUN)/final/clock.rpt --out $(RUN)/final/clock_check.txt" \
-  "$(PYTHON) scripts/check_stages.py $(RUN)/final/timing.rpt --out $(RUN)/final/stage_check.txt" \
+  "$(PYTHON) scripts/check_clock.py $(RUN)/final/clock.rpt --settings $(CHECK_SETTINGS) --out $(RUN)/final/clock_check.txt" \
+  "$(PYTHON) scripts/check_stages.py $(RUN)/final/timing.rpt --settings $(CHECK_SETTINGS) --out $(RUN)/final/stage_check.txt" \
   "$(MAKE) --no-print-directory check-fail-routed" \
   "$(MAKE) --no-print-directory equiv-final" \
   "$(MAKE) --no-print-directory hold-cells" \

@@ -39,9 +39,20 @@ $(GRADE_COPY)/design.json: $(GRADE_COPY)/key
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_COPY)/design.json
 	@$(MAKE) --no-print-directory $* $(GRADE_VARS)
 
-# Sign-off and own checks of the grade
+# Sign-off and own checks of the grade, and its abstract against release 1.1's
 grade-signoff: grade-final grade-views
-	@$(MAKE) --no-print-directory signoff-design $(GRADE_VARS)
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-design $(GRADE_VARS) || failed=$$((failed + 1)); \
+	echo "signoff: make grade-abstract"; \
+	$(MAKE) --no-print-directory grade-abstract || { echo "signoff: failed: make grade-abstract"; failed=$$((failed + 1)); }; \
+	test $$failed -eq 0
+
+# Outline, pins and macro masters against release 1.1's abstract and final DEF
+.PHONY: grade-abstract
+grade-abstract: $(RUN)/final/gpm.odb
+	@$(MAKE) --no-print-directory lef
+	@$(MAKE) --no-print-directory compare-abstract $(GRADE_VARS) VIEWS=$(GRADE_RUN)/views \
+	  FINAL_DIR=$(GRADE_RUN)/final REFERENCE_LEF=$(RUN)/views/gpm.lef REFERENCE_DEF=$(RUN)/final/gpm.def
 
 # What CI runs of the grade: the flow through placement, its proof, sign-off's early run, and
 # the floorplan and scan check with its refusal of a spoiled copy
@@ -67,3 +78,17 @@ grade-plan: $(RUN)/final/gpm.odb
 	  || (tail -20 $(GRADE_PLAN)/classes.log; exit 1)
 	@grep '^grade_classes:' $(GRADE_PLAN)/classes.log
 	$(PYTHON) scripts/grade_classes.py $(GRADE_PLAN)/grade_classes.tsv --out $(GRADE_PLAN)/classes.txt
+
+# Run every rule of the kit's deck over the grade's whole die
+GRADE_DRC_THREADS ?= 4
+
+.PHONY: grade-drc-full
+grade-drc-full:
+	@test -s $(GRADE_RUN)/final/gpm.gds || { echo "grade-drc-full: $(GRADE_RUN)/final/gpm.gds is missing"; exit 1; }
+	@rm -rf $(GRADE_RUN)/drc-full && mkdir -p $(GRADE_RUN)/drc-full
+	@echo "grade-drc-full: every rule of $(KIT_DECK) on $(GRADE_RUN)/final/gpm.gds"
+	@start=$$(date +%s); \
+	$(KLAYOUT_PYTHON) scripts/drc_rules.py $(GRADE_RUN)/final/gpm.gds --deck $(KIT_DECK) --rules '*' \
+	  --threads $(GRADE_DRC_THREADS) --out $(GRADE_RUN)/drc-full > $(GRADE_RUN)/drc-full.log 2>&1; status=$$?; \
+	echo "grade-drc-full: exit $$status after $$(($$(date +%s) - start)) s"; \
+	test -s $(GRADE_RUN)/drc-full/counts.txt && cat $(GRADE_RUN)/drc-full/counts.txt; exit $$status

@@ -10,7 +10,9 @@ which also compared the flag's and ``read_data[3]``'s next states with the
 patched RTL over all 2^25 values of their inputs and registers, unreachable
 states included, and ran the host beside the planned gates for 20,000 random
 transfers with both resets. That reading found no fault in the RTL change or
-the gates. The last column names the testbench run (``+test=NAME``) or the
+the gates. Rows DR-21 to DR-31 come from an independent reading of the 1.2 GHz
+grade's plan in the floorplan and clocking document, which recomputed its
+budgets from the kit's Liberty files at SS and FF. The last column names the testbench run (``+test=NAME``) or the
 flow check that covers the row.
 
 .. list-table::
@@ -240,3 +242,111 @@ flow check that covers the row.
        core reset keeps it.
      - The table gives both.
      - test=bus_reset and test=core_reset on the patched copy.
+   * - DR-21
+     - medium
+     - The stage budget took 20 ps of setup, 100 ps of clock-to-output and 12 ps
+       of clock derates. SDFHx1 (RVT) needs 27 to 37 ps of setup at SS, gives 102
+       to 111 ps of clock-to-output at 3 fF with the late derate and 165 to 190
+       ps at 20 loads, and the plan's own R13 figures put the derates near 20 ps.
+       The table left 651 ps of logic where about 628 ps remain.
+     - The table gives 30, 105 and 20 ps and 628 ps of logic, and names the
+       loaded launch flops of the prefix, pick and pair classes apart.
+     - Run R16: the worst register paths of each class and their clock-to-output
+       in the flow's and sign-off's reports.
+   * - DR-22
+     - high
+     - The plan asked about 100 ps less logic of the accumulators and the pair
+       stage, where R13's slack asks at least 126.5 and 123.0 ps, and the prefix
+       class's 116.6 ps was not named. The worst accumulator path, 142 ps of
+       clock-to-output and 747 ps of cells, needs about a fifth of its logic cut,
+       so 'synthesis alone' was not shown.
+     - The plan states each class's need from R13 and names the levers in order:
+       synthesis at 833 ps, LVT and SLVT at synthesis and repair, sizing, and an
+       RTL adder change only if a report shows the logic cannot close.
+     - Run R14 and R16 closed every class by implementation (+40.0 ps at SS by
+       the flow, +41.6 ps by sign-off) with no RTL change.
+   * - DR-23
+     - medium
+     - SRAM reads and writes had no budget row. Reads missed by 97.8 ps where the
+       plan asked 50 ps less, and the writes' 150 ps of setup at 1,000 ps becomes
+       about -17 ps at 833 ps before the SRAM clock's early lead, while their 50
+       ps of hold costs about twice that at SS in hold cells.
+     - The plan gives the read and write cases, with hold repaired after setup at
+       every stage.
+     - Run R16: the difference stage (SRAM reads) ends at +58.5 ps, and sign-
+       off's slack check times the SRAM inputs at SS and FF.
+   * - DR-24
+     - high
+     - The plan said the port shares hold, but R13 fails them: the ``src_*``
+       output share of 203 ps loses about 12 ps to the launch clock's derate, and
+       R13's port paths have 233 ps of cells and wire, -30 ps against the -28.6
+       ps reported.
+     - The shares are given net of the derates. The flow repairs the port paths
+       with the rest, and their hold buffers count against the share.
+     - Run R16: sign-off's port setup at SS, worst ``src_valid`` at +41.6 ps and
+       ``scan_out[10]`` at +84.2 ps.
+   * - DR-25
+     - medium
+     - ``scan_in`` and ``scan_out`` in functional mode keep the project's own 500
+       ps budget, which leaves ``scan_out`` about 191 ps at 833 ps, and R13 lists
+       it among the failing outputs. The plan's port table did not list them.
+     - The port table lists them with the same 500 ps budget as the source
+       stream. It stays a timed budget rather than a false path, so that the
+       chain's last flop meets it too.
+     - Run R16: sign-off's output setup at SS, ``scan_out[10]`` at +84.2 ps.
+   * - DR-26
+     - medium
+     - The whole-spread limit of 85 ps was derived as 40 + 24 + one buffer delay,
+       which is 94 ps with the plan's own 30 ps SRAM lead, and a tree with its
+       registers at the 67 ps target and the SRAMs 30 ps early would fail it.
+     - The SRAM lead is taken as measured, 18.5 ps at SS on the grade's tree (run
+       R16), which gives 40 + 24 + 18.5, rounded to 85 ps. The registers alone
+       are reported against 67 ps by ``make clock-spread``.
+     - Run R16: ``check_clock.py`` 80.3 ps against 85 ps, and a register spread
+       of 61.8 ps.
+   * - DR-27
+     - medium
+     - 'Capture leaves should not be early' had no mechanism: under 5% derates a
+       leaf that is nominally level with its launch is 12 to 20 ps early in the
+       check, and the tree puts the launch registers one gate level deeper.
+     - A trial delayed the accumulator and pair-stage capture leaves by one
+       buffer after the tree (run R15). It lost 6.7 ps against the balanced tree,
+       because the sums also launch the accumulate loop and the repair had met
+       both sides at 40 ps. The target is recorded as not met, with the measured
+       arrivals.
+     - Runs R15 and R16, in the grade's run record.
+   * - DR-28
+     - medium
+     - The 35% SLVT share was only detected after the run. SLVT cells have the
+       footprint of RVT and are about 30% faster, so a repair told it may use
+       every flavor has no cost that keeps it off SLVT.
+     - The share is checked on the final database by ``check_vt.py`` in ``make
+       signoff``, and the run record gives it for each grade run. No run came
+       near the cap.
+     - Run R16: 11.0% SLVT of 40,592 cells.
+   * - DR-29
+     - low
+     - The budget's 20 ps spread between launch and capture holds within one
+       region, but prefix-to-accumulator paths cross the 68 um array and may see
+       the whole 67 ps register spread.
+     - The balance of the prefix and accumulator stages is checked on extracted
+       wires, which carries their real clock arrivals.
+     - ``check_stages.py`` on run R16: both stages within 100 ps of the block's
+       worst.
+   * - DR-30
+     - low
+     - The grade had no area or utilization budget on the frozen outline, and
+       faster cells and more hold cells move the routed figure.
+     - The plan holds the grade to the same checked range, 0.45 to 0.56, on
+       release 1.x's outline, and the record gives the hold cells against release
+       1.x's 2,277.
+     - ``check_floorplan.py`` on run R16: 0.534 and 6,977 um2; ``make hold-
+       cells``: 2,665.
+   * - DR-31
+     - low
+     - The plan said nothing of clone sets for the grade, whose new synthesis and
+       sizing change the placed slack that they rest on.
+     - The clone record of the grade gives every set's slack at the grade's
+       placement and on its final database.
+     - Clone sets of the 1.2 GHz grade, in runs/, and ``check_fanout.py`` on run
+       R16 (28 loads at most).

@@ -340,6 +340,127 @@ another 1.0 uW at 1 GHz. That is about 1.6 uW a flop and 40 uW for all 24, or 0.
 R07 drew on its workload. The clock pins are tied off all the same, so that the tree stays as it would be
 without spares and no timing run has to deal with 24 registers that do nothing.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade (``gpm_1200``) is the same design as release 1.2, with the sticky error flag in logic,
+built beside release 1.x at a ``core_clk`` period of 833 ps. Its outline, keep-out, macros' masters and
+every signal pin with its place, layer and order are release 1.x's, so that you can swap one grade for the
+other in a chip. ``hclk``, the scan clock, the port budgets, the uncertainty of 30 ps for setup and 8 ps for
+hold, and the 5% derates are unchanged. The grade reads ``flow/settings.tcl`` and then ``flow/gpm_1200.tcl``,
+its constraints are in ``constraints/gpm_1200/``, and ``make grade-STAGE`` builds it in ``build/gpm_1200/``.
+
+Release 1.1 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-plan`` times release 1.1's final database (run R11) at 833 ps with the flow's timer, on extracted
+wires at SS in functional mode. 1,507 endpoints fail (run R13). Skew is the capture clock's early arrival less
+the launch clock's late arrival, so it holds the 5% derates of both clock paths, and a negative skew is a
+capture clock that comes early. Cell delay holds the load of each net, and wire delay only the wires' own RC.
+
+==============================  =========  ========  =========  =====  =========  =========  =========
+Class                           Endpoints  WNS (ps)  TNS (ps)   Depth  Cell (ps)  Wire (ps)  Skew (ps)
+==============================  =========  ========  =========  =====  =========  =========  =========
+Accumulators                    619        -126.5    -45,845.8  18.5   683.0      4.7        -32.8
+Region prefix and picks         472        -116.6    -22,703.4  13.7   676.1      4.7        -39.1
+Pair stage and running minimum  302        -123.0    -20,728.1  17.7   719.7      5.7        -37.6
+SRAM reads and writes           102        -97.8     -4,029.1   12.9   544.2      9.8        -24.8
+Stream and result ports         12         -28.6     -153.8     2.4    222.1      11.1       -
+Clock-gate enables              0          -         -          -      -          -          -
+Control                         0          -         -          -      -          -          -
+==============================  =========  ========  =========  =====  =========  =========  =========
+
+Logic depth sets the three datapath classes. The worst accumulator path runs from a split unit's pick
+register through a ripple carry of eight full adders and four majority cells into ``sum[19]``, 747 ps of
+cells after 142 ps of clock-to-output, because synthesis at 1,000 ps had no need of a faster adder. The SRAM
+reads (into the front end's ``held`` registers) are set by the macros' access time, derated by 10%, and about
+13 cells after it. Wires add under 10 ps anywhere, since every class lies within one region of the floorplan.
+Every class also sees its capture clock 25 to 39 ps before its launch clock. About 20 ps of that is the
+derates on the parts of the two clock paths that are not shared, and the rest is the tree, which puts the
+launch registers (picks, prefixes and suffixes) one gate level deeper than the sums. The port paths fail by
+the budgets alone: an output at ``scan_out``, ``src_ready`` or ``res_valid`` keeps 333 to 433 ps of the
+period, and their clock-to-output and hold buffers take most of it. No path lies in control or behind a
+clock gate's enable.
+
+Stage budget
+~~~~~~~~~~~~
+
+At SS each register-to-register stage gets:
+
+=================================================  ========  ==================================================
+Term                                               ps        Source
+=================================================  ========  ==================================================
+Period                                             833
+Setup uncertainty                                  -30       specification
+Setup time of SDFHx1                               -30       Liberty at SS, 27 to 37 ps
+Clock-to-output of SDFHx1, light load              -105      RVT at 3 fF with the late derate, 102 to 111 ps
+Derates on the unshared clock paths                -20       5% early and late on about 200 ps
+Clock spread between launch and capture leaves     -20       the tree's own skew in one region
+Logic and wire, with the 5% late derate            628
+=================================================  ========  ==================================================
+
+A loaded launch flop takes more: SDFHx1 gives 165 to 190 ps at 20 loads and SDFHx2 145 to 155 ps, so the
+prefix, pick and pair classes, whose registers drive up to 28 loads, keep about 560 ps of logic. Against R13
+the logic must shrink by at least 126.5 ps in the accumulators, 116.6 ps in the prefix class, 123.0 ps in
+the pair stage and 97.8 ps in the SRAM reads, a fifth of the worst accumulator path's 747 ps. The levers,
+in order, are synthesis at 833 ps (its own estimate of the layout misses by 25 ps before any repair), LVT
+and SLVT cells at synthesis and repair, sizing and buffering after the clock tree, and the ECO round on the
+routed design. An RTL change, such as a parallel-prefix adder in the accumulate loop, is made only if a
+report shows a path whose logic cannot close by these.
+
+An SRAM read path starts at the macro's access time, derated by 10%, instead of a flop's clock-to-output, and
+gains the one buffer delay by which the SRAM clock leads the registers. An SRAM write path loses that lead.
+Release 1.x's writes had over 150 ps of setup to spare at 1,000 ps, which leaves about -17 ps at 833 ps
+before repair, and their 50 ps of hold costs about twice as much delay at SS as at FF. Hold on SRAM inputs is
+therefore repaired after setup at every stage.
+
+The ports keep the budgets of the specification, so at 833 ps the block's share of each shrinks by 167 ps.
+A budget counts from the mean clock arrival at the registers, so a port register whose clock comes at the mean
+keeps the figures below (setup time 20 ps, clock-to-output 100 ps, uncertainty 30 ps):
+
+=====================  ==========  ==================  ==================
+Ports                  Budget      Input to register   Register to output
+=====================  ==========  ==================  ==================
+``pred_*``             400 ps      383 ps              303 ps
+``src_*``              500 ps      283 ps              203 ps
+``res_*``              450 ps      333 ps              253 ps
+AHB-Lite on ``hclk``   1,000 ps    950 ps              870 ps
+=====================  ==========  ==================  ==================
+
+The launch clock's late derate takes about 12 ps more from each output share and the capture clock's early
+derate about 13 ps from each input share, and a port register away from the mean arrival moves them by its
+offset. R13 fails the ``src_*`` outputs by 28.6 ps for these reasons, with 233 ps of cells and wire. The
+stream paths are two to four cells, so repair can close them, but hold buffers on port inputs and on
+``scan_out`` count against the shares. ``scan_in`` and ``scan_out`` keep the project's own 500 ps budget in
+functional mode, as the source stream, which leaves the chain's last flop about 191 ps to ``scan_out``.
+
+Cells, clock and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis and every repair may use RVT, LVT and SLVT cells. LVT is unrestricted, and SLVT is held to 35% of
+the cells by ``scripts/check_vt.py``. The flops and clock buffers stay as in release 1.x.
+
+The clock tree keeps release 1.x's structure, with the SRAMs one buffer level ahead of the registers.
+Its targets at SS, derates included, are a register spread of 67 ps (8% of the period, as in release 1.x)
+and an insertion delay of 270 ps at most. The check of the routed design counts the SRAMs with the registers,
+and the SRAMs come early on purpose, by 18.5 ps on the grade's tree, so its limit on the whole spread is 85
+ps: the tree's skew aim of 40 ps, derates of 10% of 240 ps and the SRAMs' lead. The accumulator and
+pair-stage capture leaves should not be early against their launch leaves, on the same derate. Under 5%
+derates a capture leaf level with its launch leaf is already 12 to 20 ps early in the check, so this asks
+for useful skew on the sums and cost registers, which also launch the next stage.
+
+Hold is repaired to 13 ps at FF in both modes, 3 ps past the specification's 10 ps, as in release 1.x. Faster
+cells on the datapath shorten the shortest paths too, so the grade may need more hold cells than release
+1.x's 2,277. The allowance of 3 ps for sign-off's own extraction is measured again on the grade's routed
+database. On run R16 the flow's timer read the worst hold at FF as 15.3 ps and sign-off 14.8 ps, so sign-off
+was 0.5 ps tighter, and the 3 ps allowance stands for both grades.
+
+Power on the workload rises with the clock. Release 1.2 took 73.155 mW at SS (run R12), so the grade should
+take about 1.2 times its switching power plus the leakage of its LVT and SLVT cells, under 95 mW. The static
+drop is computed with the macros' power scaled by the clock (4.8 mW for each 256x128 and 64x256 macro and
+2.4 mW for each 256x32). Release 1.2 dropped 0.436% on VDD, so about 0.53% is expected, against the limit of
+3% per rail.
+
 Checking the floorplan
 ----------------------
 

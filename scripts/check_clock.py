@@ -41,11 +41,14 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="clock.rpt of a stage")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="settings files, each later one overriding the earlier")
     parser.add_argument("--out", help="file that gets the figures")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     skew_limits = pairs(settings["clock_skew_limit"])
     latency_limits = pairs(settings["clock_latency_limit"])
 
@@ -68,7 +71,7 @@ def main():
         skew_limit = skew_limits.get(clock)
         latency_limit = latency_limits.get(clock)
         if skew_limit is None or latency_limit is None:
-            failures.append(f"{clock} has no limit in {args.settings}")
+            failures.append(f"{clock} has no limit in {' '.join(args.settings)}")
             continue
         lines.append(f"{scene:10s} {clock:9s} {earliest:9.1f} {latest:9.1f} {skew:7.1f} {skew_limit:6.0f} "
                      f"{latency_limit:14.0f}")

@@ -15,11 +15,14 @@ DESIGN = re.compile(r"^design wns (-?[\d.]+) ps")
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="timing.rpt of a routed stage")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="settings files, each later one overriding the earlier")
     parser.add_argument("--out", help="file that gets the figures")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     stages = settings["balanced_stages"]
     limit = float(settings["stage_balance_limit"])
 
