@@ -81,6 +81,117 @@ of the reset synchronizers it is one of nine that the chains leave out. In scan 
 through the test clock mux like the rest of the bus domain, so a test generator must take its state as unknown
 after shift. Its output reaches the chains only through the D of ``u_host.read_data[3]``.
 
+The 1.2 GHz grade
+-----------------
+
+Release 1.3 adds ``gpm_1200``, a speed grade of the block with ``core_clk`` at 1.2 GHz (833 ps) and release
+1.2's function. It takes the same place as release 1.2: the outline, the keep-out, the macro masters and
+every signal pin with its place, layer and order are unchanged (``make grade-abstract`` against release
+1.1's abstract). ``hclk`` stays at 500 MHz, scan shift at 100 MHz, and every port budget keeps its time, so
+at 833 ps the block keeps less of each ``core_clk`` port path and your side keeps what it had. The views of
+the grade are built by ``make grade-handoff`` into ``build/handoff-gpm_1200/``, with their manifest and
+read-back, beside release 1.2's.
+
+To swap one grade for the other you must read every view again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - The grade against release 1.2
+   * - ``gpm.gds``
+     - A new layout below M8: cells, their placement and the wires on M1 to M7 differ. The M8 and M9 grid
+       and the pins are release 1.x's. Merge it with the SRAM layouts as before.
+   * - ``gpm.lef``
+     - The outline, the 333 pins and their order are unchanged. The obstructions on M1 to M7 follow the new
+       wires.
+   * - ``gpm_SS.lib``, ``gpm_FF.lib``
+     - ``core_clk`` at 833 ps, with new insertion delays and port arcs, 586 arcs a corner as before.
+   * - ``gpm.v``, ``gpm_SS.spef``, ``gpm_FF.spef``
+     - A new netlist and its parasitics. The sticky error flag is ordinary logic, and all 264 spare cells
+       are free.
+   * - ``gpm_func.sdc``
+     - ``core_clk`` at 833 ps and the crossings bounded at 833 ps. ``gpm_scan.sdc`` is the same as
+       release 1.2's.
+
+The grade's static drop is computed with the macros' stated power scaled by the clock, 4.8 mW for each
+256x128 and 64x256 macro and 2.4 mW for each 256x32.
+
+.. table:: Static drop at SS (run R17, commit 48a7d54)
+
+   ====  ==========  ==========  ==============  ==========  =====================
+   Rail  Supply (V)  Power (mW)  Block drop, mV  Limit, mV   Left for the chip, mV
+   ====  ==========  ==========  ==============  ==========  =====================
+   VDD   0.63        87.8        4.22 (0.67%)    18.90 (3%)  14.68 (2.33%)
+   VSS   0.63        87.8        3.54 (0.56%)    18.90 (3%)  15.36 (2.44%)
+   ====  ==========  ==========  ==============  ==========  =====================
+
+.. table:: Power on the workload run, func mode, SS, 11,829 ns (run R17, commit 48a7d54)
+
+   =====================================  =====  =====
+   Group                                  mW     Share
+   =====================================  =====  =====
+   Clock tree                             3.54   4.0%
+   Registers                              7.52   8.6%
+   Logic                                  4.61   5.2%
+   SRAMs                                  72.15  82.2%
+   SRAMs, of which typical Liberty power  33.75
+   SRAMs, of which stated power           38.40
+   Total                                  87.83  100%
+   =====================================  =====  =====
+
+.. table:: Clock arrival at the registers and SRAM clock pins (run R17, commit 48a7d54)
+
+   ========  ====  ======  =============  ===========  ===========
+   Clock     Mode  Corner  Earliest (ps)  Latest (ps)  Spread (ps)
+   ========  ====  ======  =============  ===========  ===========
+   core_clk  func  SS      154.2          234.5        80.3
+   core_clk  func  FF      90.8           143.3        52.5
+   core_clk  scan  SS      154.2          234.5        80.3
+   core_clk  scan  FF      90.8           143.3        52.5
+   hclk      func  SS      76.2           92.3         16.1
+   hclk      func  FF      44.6           53.7         9.1
+   ========  ====  ======  =============  ===========  ===========
+
+.. table:: Arcs of the timing models (run R17, commit 48a7d54)
+
+   ======  ============  ===========  ===============  ==============  ===========
+   Corner  Setup checks  Hold checks  Clock to output  Minimum period  Pulse width
+   ======  ============  ===========  ===============  ==============  ===========
+   SS      205           205          172              2               2
+   FF      205           205          172              2               2
+   ======  ============  ===========  ===============  ==============  ===========
+
+.. table:: Clocks in the timing models, at 20 ps input slew (run R17, commit 48a7d54)
+
+   ========  ======  ==================  ==================  ===================
+   Clock     Corner  Insertion min (ps)  Insertion max (ps)  Minimum period (ps)
+   ========  ======  ==================  ==================  ===================
+   core_clk  SS      158.5               217.9               793.0
+   hclk      SS      76.5                82.7                492.4
+   core_clk  FF      95.0                135.4               570.9
+   hclk      FF      46.5                50.1                250.9
+   ========  ======  ==================  ==================  ===================
+
+.. table:: Port margins in func mode, in ps (run R17, commit 48a7d54)
+
+   =================  ===  ============  ========  ========  =======  =======
+   Interface          Dir  Budget (ns)   Setup SS  Setup FF  Hold SS  Hold FF
+   =================  ===  ============  ========  ========  =======  =======
+   Source stream      in   0.5           +41.6     +161.6    +60.2    +26.8
+   Source stream      out  0.5           +117.1    +195.6    +143.7   +78.5
+   Prediction stream  in   0.4           +67.8     +229.7    +71.1    +28.8
+   Prediction stream  out  0.4           +113.4    +237.0    +171.2   +91.6
+   Result             in   0.45          +45.9     +188.4    +64.1    +27.7
+   Result             out  0.45          +158.5    +250.1    +116.2   +53.1
+   AHB-Lite           in   1             +533.1    +764.0    +93.2    +39.8
+   AHB-Lite           out  1             +723.8    +856.0    +131.3   +58.7
+   Scan chains        in   0.5           +59.2     +182.9    +61.2    +25.3
+   Scan chains        out  0.5           +84.2     +190.2    +125.5   +65.0
+   Core reset         in   not budgeted  +657.0    +741.4    none     none
+   =================  ===  ============  ========  ========  =======  =======
+
 Outline
 -------
 

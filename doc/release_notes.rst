@@ -16,7 +16,90 @@ map yet. An open point of one release stays open in the later ones unless their 
 Release 1.3: 1.2 GHz speed grade
 --------------------------------
 
-Release 1.3, a speed grade of gpm with ``core_clk`` at 1.2 GHz, is in progress.
+Release 1.3 of gpm is commit ``48a7d54``, run R17 (R13 to R17: the 1.2 GHz grade). It adds a second speed
+grade, ``gpm_1200``, with ``core_clk`` at 1.2 GHz (833 ps) at SS, 0.63 V, 100 C, and every other target as
+in release 1.2. Its function is release 1.2's, sticky error flag included, but the flag is built in logic by
+synthesis rather than on spare cells. Release 1.2 stays the 1.0 GHz part and is rebuilt and signed off
+beside it. The grade is a drop-in: its outline, keep-out, macro masters and every signal pin with its place,
+layer and order are release 1.x's, so you can put either grade in the same place. Its abstract's routing
+obstructions, its timing models and its netlist differ, so you must read all of its views.
+
+The grade is built by ``make grade-STAGE`` in ``build/gpm_1200/`` from a copy of the RTL and testbench with
+release 1.2's patches applied. It has its own functional constraints (``constraints/gpm_1200/``), its own
+settings read after the project's (``flow/gpm_1200.tcl``) and its own sign-off configuration
+(``signoff/gpm_1200.toml``), and release 1.1's build reads none of them. The scan constraints are shared,
+since scan shift stays at 100 MHz.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+Timed at 833 ps, release 1.1's database failed 1,507 endpoints, down to -126.5 ps in the accumulators
+(run R13). The Floorplan, power grid and clocking document, section The 1.2 GHz grade, gives the classes and
+the budgets derived from them, and the design review rows DR-21 to DR-31 its faults. The grade closed by
+implementation alone, with no RTL change: synthesis at 833 ps, which its own estimate put 25 ps short, and the
+flow of release 1.x with its setup and hold repair and ECO round, took it to +40.0 ps of setup at SS by the
+flow's timer on the first layout (run R14). Two changes of the constraints were needed. Crossings are bounded
+at one ``core_clk`` period, 833 ps. The scan-in pins that take a chain from a flop of the other clock get the
+same bound and no hold check, because the two periods no longer share edges and the timer would otherwise time
+them over 1 ps (they carry nothing while ``scan_en`` is held at 0).
+
+A trial that delayed the accumulators' and the pair stage's capture leaves by one buffer after the tree, so
+that they are no longer early against their launch leaves, lost 6.7 ps (run R15). The sums also launch the
+accumulate loop, and the repair had already met both sides of each stage at 40 ps. The grade keeps release
+1.x's tree, on which those capture leaves still come early, and this stays open.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+From a clean clone with an empty build folder, ``make signoff SIGNOFF_ARGS=--record`` rebuilt release 1.1's
+database with R11's final DEF (sha256 ``d5a653e3…d2c1d9ee1``), built release 1.2's ECO on it and the grade
+beside them in 64 minutes, and gave ``SIGNOFF PASS`` for ``gpm`` (27 passed), ``gpm_eco1`` (28 passed) and
+``gpm_1200`` (28 passed), with every own check of the three passing. The grade's own checks include the
+register-paired proof of its final netlist against the patched RTL, the shift simulation through all 16
+chains, the four-state reset simulation and ``make grade-abstract``. ``signoff run --release`` gave
+``SIGNOFF PASS gpm: 29 passed``, ``SIGNOFF PASS gpm_1200: 29 passed`` and ``SIGNOFF PASS gpm_eco1: 30 passed``, each with its figures
+compared with runs/signoff.csv. ``make grade-handoff`` built the grade's views into
+``build/handoff-gpm_1200/`` and read back the abstract and both timing models, 586 arcs at each corner.
+
+Against release 1.1 (R11) and release 1.2 (R12):
+
+.. table:: The 1.2 GHz grade against release 1.x (runs R11, R12 and R17)
+
+   =====================================  ================  ================  ======================
+   Figure                                 Release 1.1, R11  Release 1.2, R12  1.2 GHz grade, R17
+   =====================================  ================  ================  ======================
+   core_clk period                        1,000 ps          1,000 ps          833 ps
+   core_clk setup at SS, func             +47.2 ps          +47.2 ps          +41.6 ps
+   core_clk hold at FF                    +15.0 ps          +15.0 ps          +14.8 ps
+   hclk setup at SS (AHB-Lite inputs)     +553.6 ps         +467.0 ps         +533.1 ps
+   Placed cells                           39,658            39,658            40,592
+   Standard-cell area                     6,706 um2         6,706 um2         6,806 um2
+   Hold cells                             2,277             2,277             2,665
+   SLVT share                             6.2%              6.2%              11.0%
+   core_clk spread at SS, with SRAMs      76.1 ps           76.1 ps           80.3 ps
+   Register spread at SS                  63.4 ps           63.4 ps           61.8 ps
+   Signal wire (sign-off)                 306,867 um        307,171 um        320,779 um
+   Power on the workload at SS            73.154 mW         73.155 mW         87.828 mW
+   Static drop at SS, VDD                 0.436%            0.436%            0.669%
+   =====================================  ================  ================  ======================
+
+The static drop of the grade is computed with the macros' stated power scaled by the clock (4.8 mW for each
+256x128 and 64x256 macro, 2.4 mW for each 256x32). On run R16 the flow's timer read the worst hold at FF as
+15.3 ps and sign-off as 14.8 ps, so the 3 ps allowance for sign-off's own extraction, set on R05, holds for
+both grades with 2.5 ps to spare.
+
+Open at release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- The accumulators' and pair stage's capture leaves come early against their launch leaves by 3 to 7 ps on
+  the mean, and more in the worst paths once the derates count. The trial of run R15 did not mend it.
+- The kit's whole deck on the grade's final GDS (``make grade-drc-full``) finished 44 of its 272 rules in 13
+  minutes and then did not leave the first latch-up rule, ACTIVE.LUP.1, before the end of the working
+  session, as on release 1.x. It gave no counts (R13 to R17: the 1.2 GHz grade, section Whole-die DRC).
+- The three hand mutants of the release 1.2 flag that the equivalence checker left open are now proved equal
+  by induction at depth 1 (``make eco-mutants-proof``), but at the ports of the bus slave, ``gpm_host``,
+  not of ``gpm``. A proof at ``gpm``'s ports ran out of its 600 s budget twice. No mutant proved different,
+  so the bench has no miss to list.
 
 Release 1.2
 -----------

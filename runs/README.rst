@@ -25,6 +25,11 @@ R09   93579fc    sign-off      +30.4     0        +15.0     0        0     39,65
 R10   3fe0a58    sign-off      +47.2     0        +15.0     0        0     39,658   6,706   r11_release.rst
 R11   fe641ae    sign-off      +47.2     0        +15.0     0        0     39,658   6,706   r11_release.rst
 R12   7083f65    ECO sign-off  +47.2     0        +15.0     -        0     39,658   6,706   r12_release.rst
+R13   63607ca    R11 at 833 ps -126.5    -93460   -         -        -     -        -       r17_grade.rst
+R14   (tree)     sign-off      +41.6     0        +14.8     0        0     40,592   6,806   r17_grade.rst
+R15   (tree)     final         +33.3     0        +15.4     0        0     -        -       r17_grade.rst
+R16   63607ca    sign-off      +41.6     0        +14.8     0        0     40,592   6,806   r17_grade.rst
+R17   48a7d54    sign-off      +41.6     0        +14.8     0        0     40,592   6,806   r17_grade.rst
 ===== ========== ============= ========= ======== ========= ======== ===== ======== ======= ========================
 
 Cells and area are the synthesized netlist's for the placement runs and
@@ -33,4 +38,7 @@ R01 placed an RTL snapshot of the working tree that was never committed as
 such; its result path was rewritten before the RTL's first commit. The hold
 figures of R01 to R03 are at SS before the clock tree. R12 is release 1.1's database with the metal-only ECO of
 release 1.2; its incremental global route reports no overflow figure, and its
-router markers are those of the ECO's detailed route.
+router markers are those of the ECO's detailed route. R13 to R17 are the
+1.2 GHz grade at 833 ps: R13 times R11's routed database with the grade's
+constraints, R14 and R15 ran on working trees of commit 63607ca, and R15
+reached the final stage only, so its figures are the flow's.

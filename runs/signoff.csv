@@ -16,6 +16,23 @@ gpm,setup_slack_ns,0.047226
 gpm,synth_cells,33968
 gpm,timed_endpoints,50734
 gpm,wire_length_um,306867
+gpm_1200,bench_cu64_cycles,3084
+gpm_1200,bench_cu8_cycles,128
+gpm_1200,bench_lanes,8
+gpm_1200,cell_area_um2,6806.19
+gpm_1200,core_area_um2,32836.5
+gpm_1200,die_area_um2,34450.8
+gpm_1200,excepted_endpoints,80
+gpm_1200,exceptions,14
+gpm_1200,hold_slack_ns,0.014797
+gpm_1200,max_delays_ns,0.833
+gpm_1200,period_ns,0.833
+gpm_1200,power_mw,87.8276
+gpm_1200,region_rate,1.00391
+gpm_1200,setup_slack_ns,0.041566
+gpm_1200,synth_cells,34484
+gpm_1200,timed_endpoints,50739
+gpm_1200,wire_length_um,320779
 gpm_eco1,bench_cu64_cycles,3084
 gpm_eco1,bench_cu8_cycles,128
 gpm_eco1,bench_lanes,8
