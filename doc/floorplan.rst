@@ -461,6 +461,116 @@ drop is computed with the macros' power scaled by the clock (4.8 mW for each 256
 2.4 mW for each 256x32). Release 1.2 dropped 0.436% on VDD, so about 0.53% is expected, against the limit of
 3% per rail.
 
+The low-power revision
+----------------------
+
+The low-power revision (``gpm_lp``) is release 1.2's design, with the sticky error flag in logic, at a
+``core_clk`` period of 1,000 ps, with each SRAM macro clocked only in the cycles in which it is accessed. It
+is a drop-in for release 1.2. Its outline, keep-out, macros' masters and every signal pin with its place,
+layer and order are release 1.x's, and every target of the specification holds. Its own target is a
+workload power at SS of 58.5 mW at most, 20% below release 1.2's 73.155 mW. The revision reads
+``flow/settings.tcl`` and then ``flow/gpm_lp.tcl``, and ``make lp-STAGE`` builds it in ``build/gpm_lp/``
+from a copy of the RTL with release 1.2's patches and its own (``eco/lp_rtl.patch``).
+
+Release 1.2's power
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off computes the power of the final netlist on the testbench's workload run (14,159 ns, four 64x64 CUs
+and then eight 8x8 CUs) in functional mode at SS. On run R12 it gave:
+
+===========================  ======  ========  =========  =======  ======
+Group                        Cells   Internal  Switching  Leakage  Total
+===========================  ======  ========  =========  =======  ======
+SRAMs, Liberty power         10      27.000    0.047      1.289    28.337
+SRAMs, stated power          10                                    32.000
+Flops                        9,702   5.367     0.881      0.043    6.291
+Clock tree and gates         526     1.314     1.763      0.046    3.123
+Other logic                  26,356  1.142     1.869      0.173    3.184
+Hold cells                   2,277   0.151     0.062      0.003    0.216
+Scan-enable tree and spares  797     0.001     0.001      0.003    0.005
+Total                                34.975    4.623      1.558    73.155
+===========================  ======  ========  =========  =======  ======
+
+All figures are mW (``scripts/power_groups.py`` on R12's table of instances). The stated power is a
+constant that sign-off adds for each macro, so the 14.655 mW to be saved must come from the other 41.155
+mW. Each macro's typical view charges 1.345 pJ on each edge of ``clk``, whatever ``ce_in`` is, which is
+2.690 mW at 1 GHz, and all ten macros are clocked on every cycle. The SRAM figures rest on typical-only
+views, so they and every saving below are estimates.
+
+The workload's activity gives each macro's accessed share, the cycles in which its ``ce_in`` is high:
+
+=========================================  ======  ===============  ========  ==============
+Macros                                     Count   Accessed cycles  Share     Clocked (R12)
+=========================================  ======  ===============  ========  ==============
+Prediction banks (256x128 and 256x32)      4       6,336            44.7%     100%
+Source banks (256x128 and 256x32)          4       3,696            26.1%     100%
+Result banks (64x256)                      2       576              4.1%      100%
+=========================================  ======  ===============  ========  ==============
+
+A prediction bank is written at the stream's rate while the other is read, a source bank is written once a
+CU and read once for each candidate, and a result bank takes 48 writes and 48 reads for a CU of six
+candidates.
+
+Levers
+~~~~~~
+
+================================================  ==========  ===============================================
+Lever                                             Saving      Cost
+================================================  ==========  ===============================================
+Clock each SRAM only when accessed                19.1 mW     10 clock gates in place of the 10 macro clock
+                                                              buffers; an enable path into each gate
+Gate the register banks that are still free       1 to 2 mW   RTL changes in the datapath, new enables to
+running                                                       time and new gated domains for the chains
+Move the clock gates of the pair stage nearer     under 0.3   a fence or a placement rule per gate
+their registers                                   mW
+Swap SLVT and LVT cells with slack to RVT         under 0.15  a repair pass after routing, and less setup
+                                                  mW          margin
+================================================  ==========  ===============================================
+
+The first lever alone is planned. It saves 2.690 mW times the idle share of each macro, 5.95 mW on the
+prediction banks, 7.95 mW on the source banks and 5.16 mW on the result banks, against about 0.1 mW for
+the gates' own clock pins. The estimate is therefore 54.2 mW, 4.3 mW under the target. The register gates
+already cover the banks that hold a value between candidates (50 gated clocks, in the specification), the
+clock tree's 3.12 mW is mostly its root and trunks, which the SRAM gates do not change, and the cells'
+leakage is 0.27 mW of the total. If the first lever falls short, the register gates come next.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each macro gets its own gate, an instance of the project's clock-gate wrapper in its bank, so that the
+prediction and source banks have two gates each and the result banks one. A gate's enable is its macro's
+``ce_in``, the same net, and its test enable is ``scan_en``. The integrated gate latches the enable while
+its clock is low, so a cycle in which ``ce_in`` is high passes the next rising edge, exactly the edge at
+which the macro samples ``ce_in``. An idle cycle passes no edge, and the macro, which holds its output on an
+idle edge, sees no change. A gate's enable comes from the writer's and the region control's (or the result
+writer's and the pair stage's) registers through one or two gates.
+
+The SRAM clock keeps the early arrival of release 1.1. The flow takes each gate's clock pin off the tree
+before the tree is built, as it did the macros' clock pins, and then hangs it on the net one tree level
+above the nearest register leaf buffer. The gate takes the place of the macro's clock buffer, 2 um outward
+of the macro's clock pin, and is sized to ``ICGx8DC_ASAP7_75t_L``. Into the macro's 25.5 fF pin at SS, with a
+40 ps input slew, its clock-to-output is 36.5 ps against the buffer's 34.8 ps, and its output slew 41.6 ps
+against 32.7 ps. The wrapper's ``ICGx1_ASAP7_75t_R`` would take 187 ps there, and ``ICGx2_ASAP7_75t_L`` 85 ps. The macros' read and write budgets are
+therefore release 1.x's. The gate's enable is captured one buffer level ahead of the registers, so its setup
+at SS is the period less about 20 ps of lead, 43 ps of the gate's setup time, 30 ps of uncertainty and the
+launch path, which leaves over 700 ps. Its hold at FF gains that lead, and the macros' own 50 ps of hold on
+their inputs is met as in release 1.2.
+
+In scan mode ``scan_en`` opens every gate during shift, so that the macros are clocked as in release 1.2,
+and in capture each gate follows its macro's enable. The gates hold no state, so the 16 chains, their
+balance and the scan-enable tree keep their flops (the tree gains 10 loads). The gates lie on the clock path
+alone, so the 9-cycle bound from a prediction word to the sums and every throughput figure stay as they
+are. In a core reset every enable is low, so the macros are not clocked, which changes nothing because
+they have no reset.
+
+Figures of the revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision keeps release 1.x's settings, budgets and checks, the clock tree's register spread of 67 ps
+and its limit of 80 ps on the whole spread, and hold repair to 13 ps at FF. Its setup margin is compared
+with R12's +47.2 ps at SS. The gate activity simulation checks each gate against its macro's
+``ce_in`` on every cycle of every bench run and reports each macro's clocked share.
+
 Checking the floorplan
 ----------------------
 
