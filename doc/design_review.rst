@@ -12,7 +12,9 @@ states included, and ran the host beside the planned gates for 20,000 random
 transfers with both resets. That reading found no fault in the RTL change or
 the gates. Rows DR-21 to DR-31 come from an independent reading of the 1.2 GHz
 grade's plan in the floorplan and clocking document, which recomputed its
-budgets from the kit's Liberty files at SS and FF. The last column names the testbench run (``+test=NAME``) or the
+budgets from the kit's Liberty files at SS and FF. Rows DR-32 to DR-35 come from an
+independent reading of the low-power revision's plan, which recomputed its
+gate sizing at SS, FF and TT and its power estimate (54.2 mW, as planned). The last column names the testbench run (``+test=NAME``) or the
 flow check that covers the row.
 
 .. list-table::
@@ -350,3 +352,46 @@ flow check that covers the row.
        placement and on its final database.
      - Clone sets of the 1.2 GHz grade, in runs/, and ``check_fanout.py`` on run
        R16 (28 loads at most).
+   * - DR-32
+     - high
+     - The plan sized the SRAM clock gates to ICGx2_ASAP7_75t_L from the
+       first entry of its table. Into a macro's 25 fF clock pin it takes
+       81.5 ps at SS with 148 ps of slew, and 72 ps of slew at TT, so every
+       macro clock pin breaks the 60 ps clock slew limit, and the SRAMs end
+       about 28 ps after the registers, a whole spread of about 91 ps against
+       80 ps.
+     - The gates are sized to ICGx8DC_ASAP7_75t_L (33.9 ps and 40.4 ps of
+       slew at SS, 26.3 ps of slew at TT), within 3 ps of the buffer that
+       they replace at both corners.
+     - The revision's first clock stage (run R18) measured the ICGx2 gate at
+       90.5 ps. ``check_clock.py`` and sign-off's clock checks on the
+       revision's final database (run R19).
+   * - DR-33
+     - medium
+     - With the ICGx2 gate the SRAM reads lose about 53 ps of setup at SS and
+       become the block's worst paths, and the macros' 50 ps of input hold
+       needs about 490 more hold cells, so the plan's claim that the read and
+       write budgets are release 1.x's did not hold.
+     - The same sizing as DR-32 keeps the SRAMs' lead, and with it the
+       budgets.
+     - Setup at SS and ``make lp-hold-cells`` on run R19, against R12.
+   * - DR-34
+     - low
+     - A core reset in mid-pass reaches the enable registers at the 3rd edge
+       after ``core_rst_n`` falls, so a writer's enable can still pass an
+       edge in reset. The specification said the SRAM gates stay shut in
+       reset, and that every gate's enable includes the reset, and a checker
+       written from either fails the core reset run.
+     - The specification says that an SRAM gate follows ``ce_in`` in reset
+       too, up to the 3rd edge after the fall, and that the reset rule covers
+       the register gates alone.
+     - ``make lp-gate-sim``, test=core_reset.
+   * - DR-35
+     - low
+     - The enable registers are unknown until the reset reaches them, so each
+       SRAM clock is unknown at the first three edges, and a check that fails
+       on any unknown clock fails every run at its start.
+     - The SRAM gate check starts at the 4th edge after the first fall of
+       ``core_rst_n``, as the register gates' check does, and the
+       specification gives that window.
+     - ``make lp-gate-sim`` in every run.
