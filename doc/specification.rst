@@ -305,8 +305,8 @@ acknowledge and the synchronized core busy flag, so it reads 1 from the
 accepted CU_SIZE write until its result has transferred. Every crossing is
 bounded by set_max_delay in the constraints.
 
-Every clock gate's enable includes its domain's reset, so that every gated
-clock runs while the core logic is in reset.
+Every register clock gate's enable includes its domain's reset, so that every
+gated register clock runs while the core logic is in reset.
 
 Hold margin
 ~~~~~~~~~~~
@@ -430,6 +430,53 @@ when ``core_rst_n`` rises within 100 ps of a ``core_clk`` edge.
 ``make gate-sim-fail`` runs the same check on two copies of the RTL, one with a
 prefix gate and one with a stage gate held open, and passes only when the check
 fails in every run.
+
+SRAM clock gates of the low-power revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power revision (``gpm_lp``, release 1.4) adds ten clock gates, one in
+front of each SRAM macro's ``clk`` pin, also behind the clock gate wrapper.
+Its ports, registers and cycle timing are release 1.2's. Each gate's enable
+is its macro's ``ce_in``, and its test pin is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - Gate
+     - Copies
+     - Clocks
+   * - ``u_src_bank{b}.u_gate_lo``, ``u_pred_bank{b}.u_gate_lo``, b = 0, 1
+     - 4
+     - The bank's fakeram_256x128 (``u_ram_lo``)
+   * - ``u_src_bank{b}.u_gate_hi``, ``u_pred_bank{b}.u_gate_hi``, b = 0, 1
+     - 4
+     - The bank's fakeram7_256x32 (``u_ram_hi``)
+   * - ``u_result_path.g_bank[b].u_bank.u_gate``, b = 0, 1
+     - 2
+     - The result bank's fakeram7_64x256
+
+In functional mode a macro's clock gives a rising edge exactly at the
+``core_clk`` edges at which its ``ce_in`` is 1, and at no other time. A macro
+does nothing at an edge with ``ce_in`` low and holds ``rd_out``, so the gates
+change no port's behaviour in any cycle. Unlike the register gates, the SRAM
+gates do not open for a core reset. They follow ``ce_in`` in reset too, so a
+macro can still be clocked up to the 3rd ``core_clk`` edge after
+``core_rst_n`` falls, while the reset reaches the enable registers, and at no
+edge after it. A write there is harmless, because the writers start again at
+word 0 and the full flags clear. In scan mode the gates are open while ``scan_en`` is 1,
+so the macros are clocked on every shift cycle as in release 1.2, and in a
+capture cycle each gate follows its ``ce_in``.
+
+The gate activity simulation of the revision (``make lp-gate-sim``) runs a
+second checker beside the first. From the 4th ``core_clk`` edge after
+``core_rst_n`` first falls, in functional mode and in core reset alike, it
+fails a run when a macro's clock misses an edge at which its ``ce_in`` is 1,
+gives one at which ``ce_in`` is 0 or away from a ``core_clk`` edge, or is
+unknown. It reports each macro's clocked share of the run. The first three
+edges are left out because the enable registers are unknown until the reset
+reaches them. ``make lp-gate-sim-fail`` adds copies with one SRAM gate
+held open and one held shut, which the check must refuse in every run.
 
 Throughput
 ----------
