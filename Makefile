@@ -453,3 +453,6 @@ include eco.mk
 
 # The 1.2 GHz speed grade
 include grade.mk
+
+# Low-power revision
+include lp.mk

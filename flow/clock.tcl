@@ -26,12 +26,19 @@ puts [format "clock: M%d wires at %.1f ohm/um and %.3f fF/um" $clock_wire_layer 
 # Take the SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well
 # before the registers. They are hung on the register tree once it stands.
+# A macro behind its own clock gate keeps the gate, whose clock pin comes off instead.
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm clk]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set pin [[$driver getInst] findITerm CLK]
+    dict set macro_gates [$inst getName] [$driver getInst]
+  }
   lappend macro_clocks $inst [$pin getNet]
   $pin disconnect
 }
@@ -109,12 +116,23 @@ foreach {inst root_net} $macro_clocks {
     }
     set feed [[[$driver getInst] findITerm A] getNet]
   }
-  $pin connect $feed
   set box [$inst getBBox]
   set outward [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -2.0 : 2.0}]
   set location [list [expr {$pin_x / double($dbu) + $outward}] [expr {$pin_y / double($dbu)}]]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/clk] -location $location \
-    -buffer_name clkbuf_macro_$count -net_name clknet_macro_$count
+
+  # Move a macro's gate to the buffer's place, sized to the buffer's delay
+  if {[dict exists $macro_gates [$inst getName]]} {
+    set gate [dict get $macro_gates [$inst getName]]
+    [$gate findITerm CLK] connect $feed
+    $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate_cell]
+    $gate setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+    $gate setPlacementStatus PLACED
+    puts [format "clock: %s gated by %s" [$inst getName] [$gate getName]]
+  } else {
+    $pin connect $feed
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/clk] -location $location \
+      -buffer_name clkbuf_macro_$count -net_name clknet_macro_$count
+  }
   incr count
   puts [format "clock: %s on %s, %d level(s) above %s, %.1f um away" [$inst getName] [$feed getName] \
     $macro_clock_levels_early [$best getName] [expr {$best_distance / double($dbu)}]]

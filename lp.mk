@@ -1,0 +1,73 @@
+# Low-power revision of release 1.2 at 1.0 GHz
+#
+# The revision is release 1.2's design, with the sticky error flag in logic and each SRAM clocked
+# only when it is accessed, built in a folder of its own from a copy of the RTL with release 1.2's
+# patches and its own. Each lp-STAGE target runs the same stage rule with the revision's
+# variables, so that release 1.x's build reads nothing of it.
+
+LP ?= gpm_lp
+LP_RUN ?= build/$(LP)
+LP_COPY = $(LP_RUN)/src
+LP_PATCHES = $(ECO_PATCHES) eco/lp_rtl.patch
+LP_CONFIG = signoff/$(LP).toml
+LP_GATE_CHECKERS = tests/gating/gate_check.sv tests/gating/sram_gate_check.sv
+LP_VARS = RUN=$(LP_RUN) RTL_FILES=$(LP_COPY)/rtl/files.f SIGNOFF_CONFIG=$(LP_CONFIG) \
+  GRADE_SETTINGS=flow/$(LP).tcl SIM_OUT=$(LP_RUN)/sim \
+  EQUIV_FINAL_DIR=$(realpath build)/equiv-final-$(LP) HANDOFF=build/handoff-$(LP) \
+  READBACK_OUT=build/readback-$(LP) HANDOFF_FROM=$(LP_RUN)/final \
+  SIGNOFF_OUT=build/signoff-$(LP) EARLY_OUT=build/signoff-early-$(LP) \
+  CLONE_RECORD=runs/clones_$(LP).rst GATE_SIM_OUT=$(LP_RUN)/gate-sim \
+  GATE_SIM_ARGS="--testbench $(LP_COPY)/tb/gpm_tb.sv --patch-root $(LP_COPY) --checker $(LP_GATE_CHECKERS)" \
+  GATE_SIM_FAIL_PATCHES="$(GATE_SIM_FAIL_PATCHES) $(LP_GATE_FAIL_PATCHES)"
+LP_GATE_FAIL_PATCHES = tests/cases/gating/sram_gate_open.patch tests/cases/gating/sram_gate_shut.patch
+LP_STAGES = synth floorplan place clock route eco final gds views equiv check check-fail early \
+  equiv-final hold-cells clock-spread shift-sim reset-sim gate-sim gate-sim-fail handoff signoff-design
+
+.PHONY: lp-copy $(addprefix lp-,$(LP_STAGES)) lp-bench lp-signoff lp-abstract lp-ci
+
+# Copy release 1.1's RTL and testbench, and apply release 1.2's patches and the revision's
+lp-copy: $(LP_COPY)/design.json
+
+$(LP_COPY)/key: FORCE
+	@mkdir -p $(LP_COPY)
+	@$(STAGE_KEY) $@ $(LP_PATCHES) design.json $(RTL_FILES) $(RTL_SOURCES) $(wildcard tb/*) \
+	  scripts/eco_copy.py
+
+$(LP_COPY)/design.json: $(LP_COPY)/key
+	@echo "lp-copy: $(LP_PATCHES) applied to a copy in $(LP_COPY)"
+	$(PYTHON) scripts/eco_copy.py --copy $(LP_COPY) --patch $(LP_PATCHES)
+
+# Run one stage or check of the revision
+$(addprefix lp-,$(LP_STAGES)): lp-%: $(LP_COPY)/design.json
+	@$(MAKE) --no-print-directory $* $(LP_VARS)
+
+# Lock, design and testbench of the revision's RTL
+lp-bench: $(LP_COPY)/design.json
+	signoff run $(LP_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff-$(LP)-bench
+
+# Sign-off and own checks of the revision, and its abstract against release 1.1's
+lp-signoff: lp-final lp-views
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-design $(LP_VARS) || failed=$$((failed + 1)); \
+	echo "signoff: make lp-abstract"; \
+	$(MAKE) --no-print-directory lp-abstract || { echo "signoff: failed: make lp-abstract"; failed=$$((failed + 1)); }; \
+	test $$failed -eq 0
+
+# Outline, pins and macro masters against release 1.1's abstract and final DEF
+lp-abstract: $(RUN)/final/gpm.odb
+	@$(MAKE) --no-print-directory lef
+	@$(MAKE) --no-print-directory compare-abstract $(LP_VARS) VIEWS=$(LP_RUN)/views \
+	  FINAL_DIR=$(LP_RUN)/final REFERENCE_LEF=$(RUN)/views/gpm.lef REFERENCE_DEF=$(RUN)/final/gpm.def
+
+# What CI runs of the revision: the flow through placement, its proof, sign-off's early run, the
+# floorplan and scan check with its refusal of a spoiled copy, and the SRAM gates' activity
+LP_CI_STEPS = lp-place lp-equiv lp-early lp-check lp-check-fail
+
+lp-ci:
+	@passed=0; failed=0; \
+	for step in $(LP_CI_STEPS); do \
+	  echo "lp-ci: make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "lp-ci: make $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "lp-ci: $$passed passed, $$failed failed"; test $$failed -eq 0
