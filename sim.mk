@@ -24,12 +24,19 @@ reset-sim:
 gate-sim:
 	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) $(GATE_SIM_ARGS) --out $(GATE_SIM_OUT) --command '$(SIM_RTL)'
 
-# The same check must refuse copies of the RTL with one clock gate held open
+# The same check must refuse every copy of the RTL with one clock gate spoiled
+GATE_SIM_FAIL_PATCHES ?= tests/cases/gating/prefix_gate_on.patch tests/cases/gating/stage_gate_on.patch
+
 gate-sim-fail:
-	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) $(GATE_SIM_ARGS) --patch tests/cases/gating/prefix_gate_on.patch \
-	  --expect-fail --out $(GATE_SIM_OUT)-fail/prefix_gate_on --command '$(SIM_RTL)'
-	$(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) $(GATE_SIM_ARGS) --patch tests/cases/gating/stage_gate_on.patch \
-	  --expect-fail --out $(GATE_SIM_OUT)-fail/stage_gate_on --command '$(SIM_RTL)'
+	@test -n "$(strip $(GATE_SIM_FAIL_PATCHES))" || { echo "gate-sim-fail: no patches"; exit 1; }
+	@failed=0; \
+	for patch in $(GATE_SIM_FAIL_PATCHES); do \
+	  echo "gate-sim-fail: $$patch"; \
+	  $(PYTHON) scripts/gate_sim.py --rtl $(RTL_FILES) $(GATE_SIM_ARGS) --patch $$patch \
+	    --expect-fail --out $(GATE_SIM_OUT)-fail/$$(basename $$patch .patch) --command '$(SIM_RTL)' \
+	    || { echo "gate-sim-fail: $$patch not refused"; failed=$$((failed + 1)); }; \
+	done; \
+	test $$failed -eq 0
 
 # Coverage and mutants of the testbench on the RTL
 coverage mutants:

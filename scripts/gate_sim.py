@@ -15,8 +15,12 @@ from shift_sim import MACRO_MODELS, cell_models
 
 TESTBENCH = "tb/gpm_tb.sv"
 CHECKER = "tests/gating/gate_check.sv"
-VERDICT = re.compile(r"^GATE (PASS|FAIL)$")
 SHOWN_FAILURES = 5
+
+
+def verdict_word(checker):
+    """Word of a checker's verdict lines: GATE for gate_check.sv, SRAM GATE for sram_gate_check.sv."""
+    return Path(checker).stem.removesuffix("_check").replace("_", " ").upper()
 
 
 def patched_copy(sources, patch, folder, root):
@@ -37,10 +41,11 @@ def patched_copy(sources, patch, folder, root):
     return copies
 
 
-def simulate(command, log_path):
-    """Run one simulation and return its exit status, both verdicts, the failure lines and the summary."""
+def simulate(command, log_path, words):
+    """Run one simulation and return its exit status, the bench's and each checker's verdict, the failure
+    lines and the summary."""
     bench = None
-    gate = None
+    verdicts = {}
     failures = []
     summary = []
     with open(log_path, "w") as log:
@@ -52,15 +57,16 @@ def simulate(command, log_path):
                 bench = "PASS"
             elif line.startswith("BENCH FAIL"):
                 bench = "FAIL"
-            verdict = VERDICT.match(line)
-            if verdict:
-                gate = verdict.group(1)
-            elif line.startswith("GATE FAIL"):
-                failures.append(line)
-            elif line.startswith("gate:"):
-                summary.append(line)
+            for word in words:
+                if line in (f"{word} PASS", f"{word} FAIL"):
+                    if verdicts.get(word) != "FAIL":
+                        verdicts[word] = line[len(word) + 1:]
+                elif line.startswith(f"{word} FAIL"):
+                    failures.append(line)
+                elif line.startswith(f"{word.lower()}:"):
+                    summary.append(line)
         status = process.wait()
-    return status, bench, gate, failures, summary
+    return status, bench, verdicts, failures, summary
 
 
 def main():
@@ -74,6 +80,8 @@ def main():
     parser.add_argument("--patch", help="patch to apply to a copy of the RTL before the runs")
     parser.add_argument("--patch-root", default=".", help="folder from which the patch's paths count")
     parser.add_argument("--testbench", default=TESTBENCH, help="the bench's source")
+    parser.add_argument("--checker", nargs="+", default=[CHECKER],
+                        help="checkers bound into the bench, each printing its own verdict")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if the gate check fails in every run")
     parser.add_argument("--stdcell", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/verilog/stdcell"))
@@ -89,9 +97,15 @@ def main():
         print(f"gate: {args.patch} applied to a copy in {out / 'copy'}")
 
     # write the file list
-    files = cell_models(args.stdcell, out / "models") + MACRO_MODELS + design + [args.testbench, CHECKER]
+    missing = [checker for checker in args.checker if not Path(checker).is_file()]
+    if missing:
+        print(f"GATE FAIL: no checker {' '.join(missing)}")
+        return 1
+    words = [verdict_word(checker) for checker in args.checker]
+    files = cell_models(args.stdcell, out / "models") + MACRO_MODELS + design + [args.testbench] + args.checker
     file_list = out / "files.f"
     file_list.write_text("\n".join(files) + "\n")
+    print(f"gate: checkers {' '.join(args.checker)}, verdicts {', '.join(words)}")
     runs = [line.strip() for line in Path(args.runs).read_text().splitlines() if line.strip()]
     print(f"gate: {len(design)} design files, {len(runs)} runs from {args.runs}")
     if not runs:
@@ -108,25 +122,28 @@ def main():
         name = re.sub(r"[^\w.-]+", "_", run.replace("+", "")).strip("_")
         log_path = out / f"{number:02d}_{name}.log"
         print(f"gate: run {number} of {len(runs)}: {run}", flush=True)
-        status, bench, gate, failures, summary = simulate(command, log_path)
+        status, bench, verdicts, failures, summary = simulate(command, log_path, words)
         failures.sort(key=lambda line: "expected" not in line)
         for line in summary + failures[:SHOWN_FAILURES]:
             print(f"  {line}")
         if len(failures) > SHOWN_FAILURES:
             print(f"  ... {len(failures) - SHOWN_FAILURES} more failures in {log_path}")
 
-        # judge the run
-        ran = gate is not None and bench is not None
-        if gate == "FAIL":
+        # Judge the run. A run refuses the design only when every checker gave its verdict and one of
+        # them failed, so that a crash never counts as a refusal.
+        silent = [word for word in words if word not in verdicts]
+        gate = "FAIL" if "FAIL" in verdicts.values() else "PASS"
+        if not silent and gate == "FAIL":
             refused += 1
-        if ran and status == 0 and bench == "PASS" and gate == "PASS":
+        if not silent and bench is not None and status == 0 and bench == "PASS" and gate == "PASS":
             passed += 1
             print(f"gate: run {number} passed")
-        elif not ran:
-            print(f"gate: run {number} gave no {'gate verdict' if gate is None else 'bench verdict'}, "
-                  f"simulation exit {status}, see {log_path}")
+        elif silent or bench is None:
+            absent = [f"{word.lower()} verdict" for word in silent] + (["bench verdict"] if bench is None else [])
+            print(f"gate: run {number} gave no {', '.join(absent)}, simulation exit {status}, see {log_path}")
         else:
-            print(f"gate: run {number} failed: simulation exit {status}, bench {bench}, gate {gate}, see {log_path}")
+            given = ", ".join(f"{word.lower()} {verdicts[word]}" for word in words)
+            print(f"gate: run {number} failed: simulation exit {status}, bench {bench}, {given}, see {log_path}")
 
     # sum up
     if args.expect_fail:
