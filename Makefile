@@ -390,7 +390,7 @@ bench-full:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff-bench-full
 
 # Everything that CI runs, each step tried even after a failure
-CI_STEPS = model-test check-tests bench-full eco-bench place equiv early check check-fail grade-ci
+CI_STEPS = model-test check-tests bench-full eco-bench place equiv early check check-fail grade-ci lp-ci
 ifneq ($(wildcard sim.mk),)
 CI_STEPS += gate-sim gate-sim-fail
 endif
@@ -456,3 +456,6 @@ include grade.mk
 
 # Low-power revision
 include lp.mk
+
+# Revision's RTL against release 1.2's
+include lp_equiv.mk

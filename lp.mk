@@ -61,7 +61,7 @@ lp-abstract: $(RUN)/final/gpm.odb
 
 # What CI runs of the revision: the flow through placement, its proof, sign-off's early run, the
 # floorplan and scan check with its refusal of a spoiled copy, and the SRAM gates' activity
-LP_CI_STEPS = lp-place lp-equiv lp-early lp-check lp-check-fail
+LP_CI_STEPS = lp-place lp-equiv lp-early lp-check lp-check-fail lp-gate-sim lp-gate-sim-fail
 
 lp-ci:
 	@passed=0; failed=0; \
