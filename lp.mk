@@ -45,12 +45,15 @@ $(addprefix lp-,$(LP_STAGES)): lp-%: $(LP_COPY)/design.json
 lp-bench: $(LP_COPY)/design.json
 	signoff run $(LP_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff-$(LP)-bench
 
-# Sign-off and own checks of the revision, and its abstract against release 1.1's
+# Sign-off and own checks of the revision, its abstract against release 1.1's, and its RTL's proofs
+# against release 1.2's
 lp-signoff: lp-final lp-views
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-design $(LP_VARS) || failed=$$((failed + 1)); \
-	echo "signoff: make lp-abstract"; \
-	$(MAKE) --no-print-directory lp-abstract || { echo "signoff: failed: make lp-abstract"; failed=$$((failed + 1)); }; \
+	for check in lp-abstract lp-equiv-release lp-equiv-release-scan lp-equiv-release-fail; do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: failed: make $$check"; failed=$$((failed + 1)); }; \
+	done; \
 	test $$failed -eq 0
 
 # Outline, pins and macro masters against release 1.1's abstract and final DEF
