@@ -18,10 +18,11 @@ LP_VARS = RUN=$(LP_RUN) RTL_FILES=$(LP_COPY)/rtl/files.f SIGNOFF_CONFIG=$(LP_CON
   SIGNOFF_OUT=build/signoff-$(LP) EARLY_OUT=build/signoff-early-$(LP) \
   CLONE_RECORD=runs/clones_$(LP).rst GATE_SIM_OUT=$(LP_RUN)/gate-sim \
   GATE_SIM_ARGS="--testbench $(LP_COPY)/tb/gpm_tb.sv --patch-root $(LP_COPY) --checker $(LP_GATE_CHECKERS)" \
-  GATE_SIM_FAIL_PATCHES="$(GATE_SIM_FAIL_PATCHES) $(LP_GATE_FAIL_PATCHES)"
+  GATE_SIM_FAIL_PATCHES="$(GATE_SIM_FAIL_PATCHES) $(LP_GATE_FAIL_PATCHES)" \
+  PICTURE=doc/$(LP)_placed.png ROUTED_PICTURE=doc/$(LP)_routed.png
 LP_GATE_FAIL_PATCHES = tests/cases/gating/sram_gate_open.patch tests/cases/gating/sram_gate_shut.patch
 LP_STAGES = synth floorplan place clock route eco final gds views equiv check check-fail early \
-  equiv-final hold-cells clock-spread shift-sim reset-sim gate-sim gate-sim-fail handoff signoff-design
+  equiv-final hold-cells clock-spread shift-sim reset-sim gate-sim gate-sim-fail handoff signoff-design picture
 
 .PHONY: lp-copy $(addprefix lp-,$(LP_STAGES)) lp-bench lp-signoff lp-abstract lp-ci
 
@@ -74,3 +75,13 @@ lp-ci:
 	  else echo "lp-ci: make $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "lp-ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Worst setup slack of each clone set at placement and on the final database, for the clone record
+lp-clone-slack: $(LP_COPY)/design.json
+	RESULTS_DIR=$(LP_RUN)/place INPUT_DB=$(LP_RUN)/place/gpm.odb GRADE_SETTINGS=flow/$(LP).tcl $(SCENES) \
+	  $(LAYOUT) flow/clone_slack.tcl > $(LP_RUN)/place/clone_slack.log 2>&1 || (tail -20 $(LP_RUN)/place/clone_slack.log; exit 1)
+	RESULTS_DIR=$(LP_RUN)/final INPUT_DB=$(LP_RUN)/final/gpm.odb SPEF_SS=$(LP_RUN)/final/gpm_SS.spef \
+	  GRADE_SETTINGS=flow/$(LP).tcl $(SCENES) \
+	  $(LAYOUT) flow/clone_slack.tcl > $(LP_RUN)/final/clone_slack.log 2>&1 || (tail -20 $(LP_RUN)/final/clone_slack.log; exit 1)
+	@grep '^clone_slack:' $(LP_RUN)/final/clone_slack.log | awk '{print $$5}' > $(LP_RUN)/final/clone_slack.txt
+	@grep '^clone_slack:' $(LP_RUN)/place/clone_slack.log | paste - $(LP_RUN)/final/clone_slack.txt
