@@ -20,7 +20,8 @@ LP_VARS = RUN=$(LP_RUN) RTL_FILES=$(LP_COPY)/rtl/files.f SIGNOFF_CONFIG=$(LP_CON
   GATE_SIM_ARGS="--testbench $(LP_COPY)/tb/gpm_tb.sv --patch-root $(LP_COPY) --checker $(LP_GATE_CHECKERS)" \
   GATE_SIM_FAIL_PATCHES="$(GATE_SIM_FAIL_PATCHES) $(LP_GATE_FAIL_PATCHES)" \
   PICTURE=doc/$(LP)_placed.png ROUTED_PICTURE=doc/$(LP)_routed.png
-LP_GATE_FAIL_PATCHES = tests/cases/gating/sram_gate_open.patch tests/cases/gating/sram_gate_shut.patch
+LP_GATE_FAIL_PATCHES = tests/cases/gating/sram_gate_open.patch tests/cases/gating/sram_gate_shut.patch \
+  tests/cases/gating/sram_ce_stuck.patch
 LP_STAGES = synth floorplan place clock route eco final gds views equiv check check-fail early \
   equiv-final hold-cells clock-spread shift-sim reset-sim gate-sim gate-sim-fail handoff signoff-design picture
 

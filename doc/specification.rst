@@ -473,10 +473,17 @@ second checker beside the first. From the 4th ``core_clk`` edge after
 ``core_rst_n`` first falls, in functional mode and in core reset alike, it
 fails a run when a macro's clock misses an edge at which its ``ce_in`` is 1,
 gives one at which ``ce_in`` is 0 or away from a ``core_clk`` edge, or is
-unknown. It reports each macro's clocked share of the run. The first three
-edges are left out because the enable registers are unknown until the reset
-reaches them. ``make lp-gate-sim-fail`` adds copies with one SRAM gate
-held open and one held shut, which the check must refuse in every run.
+unknown. The first three edges are left out because the enable registers
+are unknown until the reset reaches them. It also counts each macro's
+accesses from the 4th edge after the last release of ``core_rst_n`` and
+compares them with the CUs written after it. A CU of S samples and N
+candidates gives its source bank S/16 writes and N x S/16 reads, each
+candidate's prediction bank S/16 writes and S/16 reads, and its result bank
+16 N accesses. Source and result banks alternate by CU and prediction banks by
+candidate, across CUs, each from bank 0 after a core reset. It reports each
+macro's clocked share of the run. ``make lp-gate-sim-fail`` adds copies with one SRAM gate
+held open, one held shut and one bank's ``ce`` held at 1, which the check
+must refuse in every run.
 
 Throughput
 ----------
