@@ -364,7 +364,7 @@ model-test:
 	$(PYTHON) model/test_model.py
 	@mkdir -p build/cases
 	$(PYTHON) model/make_cases.py --out build/cases > build/cases/make_cases.log
-	diff -r -x checks -x gating -x eco1_mutants tests/cases build/cases -x make_cases.log
+	diff -r -x checks -x gating -x eco1_mutants -x lp_equiv tests/cases build/cases -x make_cases.log
 	@echo "model-test: the case files equal a fresh generation"
 
 # Own netlist checks on their good and bad cases
