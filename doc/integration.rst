@@ -8,7 +8,8 @@ the Hosur-GPM interface, and its function in the Hosur-GPM specification.
 
 Every table names the run and commit that it comes from. The figures of this edition come from run R12 at
 commit 7083f65, the release run of gpm 1.2, whose record is R12: release 1.2. They are figures of the ECO's
-database, release 1.1's layout with the changes of section Release 1.2.
+database, release 1.1's layout with the changes of section Release 1.2. The sections on the 1.2 GHz grade and the
+low-power revision give their own runs, R17 and R20.
 
 Release 1.2
 -----------
@@ -190,6 +191,115 @@ The grade's static drop is computed with the macros' stated power scaled by the 
    Scan chains        in   0.5           +59.2     +182.9    +61.2    +25.3
    Scan chains        out  0.5           +84.2     +190.2    +125.5   +65.0
    Core reset         in   not budgeted  +657.0    +741.4    none     none
+   =================  ===  ============  ========  ========  =======  =======
+
+The low-power revision
+----------------------
+
+Release 1.4 adds ``gpm_lp``, a revision of release 1.2 at 1.0 GHz that draws less power on the same work.
+Its function is release 1.2's, sticky error flag included (built in logic), and its ports behave the same in
+every cycle. Each SRAM macro is clocked through its own clock gate on its ``ce_in``, so a macro is clocked
+only in the cycles that access it. The outline, the keep-out, the macro masters and every signal pin with
+its place, layer and order are release 1.x's (``make lp-abstract`` against release 1.1's abstract), so you
+can put it where release 1.2 stands. The views are built by ``make lp-handoff`` into
+``build/handoff-gpm_lp/``, with their manifest and read-back.
+
+To swap it for release 1.2 you must read every view again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - The revision against release 1.2
+   * - ``gpm.gds``
+     - A new layout below M8: cells, their placement and the wires on M1 to M7 differ. The M8 and M9 grid
+       and the pins are release 1.x's. Merge it with the SRAM layouts as before.
+   * - ``gpm.lef``
+     - The outline, the 333 pins and their order are unchanged. The obstructions on M1 to M7 follow the new
+       wires.
+   * - ``gpm_SS.lib``, ``gpm_FF.lib``
+     - ``core_clk`` at 1,000 ps as before, with new insertion delays and port arcs, 586 arcs a corner. The
+       clock pins are the same, and the SRAM gates sit inside the block, behind ``core_clk``.
+   * - ``gpm.v``, ``gpm_SS.spef``, ``gpm_FF.spef``
+     - A new netlist and its parasitics, with ten more clock gates (``*.u_gate*.u_icg``, ICGx8DC) and no
+       macro clock buffers. All 264 spare cells are free.
+   * - ``gpm_func.sdc``, ``gpm_scan.sdc``
+     - The same constraints as release 1.2's. The gates need no exception.
+
+The power on the workload falls from 73.155 mW to 54.031 mW at SS, because the typical Liberty power of the
+SRAMs falls from 28.34 to 9.28 mW. The stated macro power (32 mW) is a constant and does not change. Your
+chip's supply plan can take the lower figure for the block's share of the drop, and the static drop that the
+block leaves for the chip grows a little on VDD.
+
+The block's worst static drop point moved from the SRAM clock buffer at (41.0, 148.8) um in release 1.2 to a
+level-3 clock buffer that the new tree placed in the channel between the source and prediction columns, at
+(61.1, 94.2) um, so VDD drops 3.66 mV against release 1.2's 2.75 mV although the power is lower.
+
+.. table:: Static drop at SS (run R20, commit c86386f)
+
+   ====  ==========  ==========  ==============  ==========  =====================
+   Rail  Supply (V)  Power (mW)  Block drop, mV  Limit, mV   Left for the chip, mV
+   ====  ==========  ==========  ==============  ==========  =====================
+   VDD   0.63        54.0        3.66 (0.58%)    18.90 (3%)  15.24 (2.42%)
+   VSS   0.63        54.0        2.55 (0.40%)    18.90 (3%)  16.35 (2.60%)
+   ====  ==========  ==========  ==============  ==========  =====================
+
+
+.. table:: Power on the workload run, func mode, SS, 14,159 ns (run R20, commit c86386f)
+
+   =====================================  =====  =====
+   Group                                  mW     Share
+   =====================================  =====  =====
+   Clock tree                             2.85   5.3%
+   Registers                              6.31   11.7%
+   Logic                                  3.59   6.7%
+   SRAMs                                  41.28  76.4%
+   SRAMs, of which typical Liberty power  9.28
+   SRAMs, of which stated power           32.00
+   Total                                  54.03  100%
+   =====================================  =====  =====
+
+.. table:: Clock arrival at the registers and SRAM clock pins (run R20, commit c86386f)
+
+   ========  ====  ======  =============  ===========  ===========
+   Clock     Mode  Corner  Earliest (ps)  Latest (ps)  Spread (ps)
+   ========  ====  ======  =============  ===========  ===========
+   core_clk  func  SS      168.3          248.2        79.9
+   core_clk  func  FF      102.6          154.6        52.0
+   core_clk  scan  SS      168.3          248.2        79.9
+   core_clk  scan  FF      102.6          154.6        52.0
+   hclk      func  SS      76.2           92.6         16.4
+   hclk      func  FF      44.5           54.1         9.6
+   ========  ====  ======  =============  ===========  ===========
+
+.. table:: Clocks in the timing models, at 20 ps input slew (run R20, commit c86386f)
+
+   ========  ======  ==================  ==================  ===================
+   Clock     Corner  Insertion min (ps)  Insertion max (ps)  Minimum period (ps)
+   ========  ======  ==================  ==================  ===================
+   core_clk  SS      171.6               229.4               959.8
+   hclk      SS      76.3                82.8                498.3
+   core_clk  FF      106.8               145.5               630.1
+   hclk      FF      46.3                50.3                253.6
+   ========  ======  ==================  ==================  ===================
+
+.. table:: Port margins in func mode, in ps (run R20, commit c86386f)
+
+   =================  ===  ============  ========  ========  =======  =======
+   Interface          Dir  Budget (ns)   Setup SS  Setup FF  Hold SS  Hold FF
+   =================  ===  ============  ========  ========  =======  =======
+   Source stream      in   0.5           +184.5    +314.3    +66.8    +28.8
+   Source stream      out  0.5           +206.5    +326.0    +191.5   +94.6
+   Prediction stream  in   0.4           +260.9    +404.1    +56.5    +22.5
+   Prediction stream  out  0.4           +235.9    +381.3    +203.8   +100.3
+   Result             in   0.45          +176.9    +338.8    +75.8    +32.1
+   Result             out  0.45          +201.7    +340.0    +141.0   +62.7
+   AHB-Lite           in   1             +531.7    +759.0    +85.7    +32.2
+   AHB-Lite           out  1             +740.1    +865.0    +129.8   +58.2
+   Scan chains        in   0.5           +212.9    +343.7    +60.7    +24.7
+   Scan chains        out  0.5           +181.0    +325.4    +162.4   +72.3
+   Core reset         in   not budgeted  +813.3    +906.3    none     none
    =================  ===  ============  ========  ========  =======  =======
 
 Outline
@@ -923,7 +1033,11 @@ release 1.2 that is the ECO's::
      --config signoff/gpm_eco1.toml
 
 Without ``--final``, ``--views`` and ``--signoff`` it prints release 1.1's database, ``build/gpm/final``, with
-``build/signoff-full``.
+``build/signoff-full``. For the low-power revision::
+
+   python3 scripts/integration_figures.py --run R20 --commit c86386f --build build/gpm_lp \
+     --signoff build/signoff-gpm_lp --shift-log build/gpm_lp/sim/shift/shift.log \
+     --config signoff/gpm_lp.toml --limits signoff/gpm_lp.limits.toml
 
 The script refuses a sign-off run that did not judge the DEF of the build. After a new run, print the tables
 with that run's name and commit and put them in place of these. The read-back lines come from the manifest of

@@ -13,6 +13,93 @@ Figures of paths through an SRAM rest on the macros' typical-only Liberty views,
 estimates in every release. Static drop is computed with every M9 supply pin fed, because there is no bump
 map yet. An open point of one release stays open in the later ones unless their section closes it.
 
+Release 1.4: low-power revision
+-------------------------------
+
+Release 1.4 of gpm is commit ``c86386f``, run R20 (R18 to R20: the low-power revision). It adds
+``gpm_lp``, a revision of release 1.2 at 1.0 GHz that takes 54.03 mW on the testbench's workload at SS,
+against release 1.2's 73.155 mW and the target of 58.5 mW. Its function is release 1.2's, sticky error flag
+included (built in logic by synthesis), and every port behaves as release 1.2's in every cycle. It is a
+drop-in for release 1.2: its outline, keep-out, macro masters and every signal pin with its place, layer and
+order are release 1.x's. Its abstract's routing obstructions, its timing models and its netlist differ, so
+you must read all of its views. Releases 1.2 and 1.3 are rebuilt and signed off beside it.
+
+The revision is built by ``make lp-STAGE`` in ``build/gpm_lp/`` from a copy of the RTL and testbench with
+release 1.2's patches and its own (``eco/lp_rtl.patch``). It reads release 1.x's constraints, the project's
+settings and then its own (``flow/gpm_lp.tcl``), and has its own sign-off configuration
+(``signoff/gpm_lp.toml``).
+
+The change
+~~~~~~~~~~
+
+Each of the ten SRAM macros is clocked through its own clock gate, behind the project's clock-gate wrapper,
+whose enable is the macro's ``ce_in`` and whose test pin is ``scan_en`` (Hosur-GPM specification, section
+SRAM clock gates of the low-power revision). R12's power table gave 60.34 of the 73.16 mW to the SRAMs, of
+which 28.34 mW was the macros' typical Liberty power, charged on every clock edge although a source bank is
+accessed in 26.1% of the workload's cycles, a prediction bank in 44.8% and a result bank in 4.1%. The plan
+(Floorplan, power grid and clocking, section The low-power revision) estimated 54.2 mW from that alone and
+took no other lever. The flow hangs each gate where release 1.x put the macro's clock buffer, one tree level
+above the nearest register leaf and 2 um from the macro's clock pin, sized to ``ICGx8DC_ASAP7_75t_L``, so the
+SRAMs keep their early clock (DR-32, DR-33, run R18).
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+From a clean clone of commit ``c86386f`` with the locked files beside it and an empty build folder, ``make
+signoff SIGNOFF_ARGS=--record`` rebuilt release 1.1's database with R11's final DEF (sha256
+``d5a653e3…d2c1d9ee1``), release 1.2's ECO on it, the grade (final DEF ``7e2507b0…298123304d``, R17's) and the
+revision in 97 minutes. It gave ``SIGNOFF PASS`` for ``gpm`` (28 passed), ``gpm_eco1`` (29 passed),
+``gpm_1200`` (28 passed) and ``gpm_lp`` (28 passed), each record run with the lock compared, and every own
+check of the four passed. The revision's own checks include the register-paired proof of its final netlist
+against its RTL, the proof of its RTL against release 1.2's at every port (``make lp-equiv-release``, with
+``scan_en`` held at 0 and free), the shift simulation through all 16 chains, the four-state reset
+simulation, the gate activity simulation of all 60 gates with its refusal of five spoiled copies, and ``make
+lp-abstract``. ``signoff run --release`` gave ``SIGNOFF PASS`` for ``gpm`` (29 passed), ``gpm_eco1`` (30
+passed), ``gpm_1200`` (29 passed) and ``gpm_lp`` (29 passed). ``make lp-handoff`` built the revision's views
+into ``build/handoff-gpm_lp/`` and read back the abstract and both timing models, 586 arcs at each corner.
+
+.. table:: The low-power revision against release 1.2 (runs R12 and R20)
+
+   =====================================  ================  ======================
+   Figure                                 Release 1.2, R12  Low-power, R20
+   =====================================  ================  ======================
+   Power on the workload at SS            73.155 mW         54.031 mW
+   SRAMs, typical Liberty power           28.34 mW          9.28 mW
+   Clock tree and gates                   3.12 mW           2.85 mW
+   Registers                              6.29 mW           6.31 mW
+   Logic, hold cells included             3.40 mW           3.59 mW
+   Internal, switching, leakage           34.98, 4.62,      15.89, 4.55,
+                                          1.56 mW           1.60 mW
+   core_clk setup at SS, func             +47.2 ps          +46.0 ps
+   core_clk hold at FF                    +15.0 ps          +15.4 ps
+   hclk setup at SS (AHB-Lite inputs)     +467.0 ps         +531.7 ps
+   Placed cells                           39,658            39,579
+   Standard-cell area                     6,706 um2         6,695 um2
+   Hold cells, of them on input ports     2,277, 542        2,608, 563
+   Clock gates, flops behind one          50, 81.4%         60, 81.4%
+   SLVT share                             6.2%              8.1%
+   core_clk spread at SS, with SRAMs      76.1 ps           79.9 ps
+   Register spread at SS                  63.4 ps           75.5 ps
+   Signal wire (sign-off)                 307,171 um        310,470 um
+   Static drop at SS, VDD / VSS           0.436% / 0.35%    0.58% / 0.40%
+   =====================================  ================  ======================
+
+The setup margin at SS is 1.2 ps below R12's. The worst paths are pair-stage cost registers, which no SRAM gate
+touches, and the difference comes from a new synthesis and placement, not from a margin given up for power.
+
+Open at release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+- The register spread at SS rose from 63.4 to 75.5 ps. The latest registers are the source word writer's
+  ``in_data`` registers on the west edge, as in release 1.2, now 10.2 ps later, and no SRAM gate hangs on
+  their branches. The whole spread, 79.9 ps, meets the 80 ps limit.
+- 563 hold cells sit on input ports against release 1.2's 542.
+- The SRAM gates are checked in functional mode only, because no bench run raises ``scan_en``.
+- The proof of the revision's RTL against release 1.2's takes each clock gate as the enable of what it
+  clocks, so the gates' latches and glitches are left to timing.
+- The kit's whole deck was not run to completion on any release. Three runs stopped in ACTIVE.LUP.1, and
+  sign-off's DRC is the DRC sign-off.
+
 Release 1.3: 1.2 GHz speed grade
 --------------------------------
 

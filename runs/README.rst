@@ -30,6 +30,9 @@ R14   (tree)     sign-off      +41.6     0        +14.8     0        0     40,59
 R15   (tree)     final         +33.3     0        +15.4     0        0     -        -       r17_grade.rst
 R16   63607ca    sign-off      +41.6     0        +14.8     0        0     40,592   6,806   r17_grade.rst
 R17   48a7d54    sign-off      +41.6     0        +14.8     0        0     40,592   6,806   r17_grade.rst
+R18   (tree)     clock         +30.7     0        +13.1     -        -     33,403   5,373   r18_lp.rst
+R19   (tree)     sign-off      +46.0     0        +15.4     0        0     39,579   6,695   r18_lp.rst
+R20   c86386f    sign-off      +46.0     0        +15.4     0        0     39,579   6,695   r18_lp.rst
 ===== ========== ============= ========= ======== ========= ======== ===== ======== ======= ========================
 
 Cells and area are the synthesized netlist's for the placement runs and
@@ -41,4 +44,8 @@ release 1.2; its incremental global route reports no overflow figure, and its
 router markers are those of the ECO's detailed route. R13 to R17 are the
 1.2 GHz grade at 833 ps: R13 times R11's routed database with the grade's
 constraints, R14 and R15 ran on working trees of commit 63607ca, and R15
-reached the final stage only, so its figures are the flow's.
+reached the final stage only, so its figures are the flow's. R18 to R20 are the
+low-power revision at 1,000 ps: R18 reached the clock stage on the working
+tree before commit 1d22128, with the first gate size, so its figures are the flow's and
+its cells the synthesized netlist's, and R19 ran on a working tree of commit
+a3b458f.

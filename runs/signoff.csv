@@ -50,3 +50,20 @@ gpm_eco1,setup_slack_ns,0.047226
 gpm_eco1,synth_cells,33546
 gpm_eco1,timed_endpoints,50736
 gpm_eco1,wire_length_um,307171
+gpm_lp,bench_cu64_cycles,3084
+gpm_lp,bench_cu8_cycles,128
+gpm_lp,bench_lanes,8
+gpm_lp,cell_area_um2,6695.15
+gpm_lp,core_area_um2,32836.5
+gpm_lp,die_area_um2,34450.8
+gpm_lp,excepted_endpoints,72
+gpm_lp,exceptions,12
+gpm_lp,hold_slack_ns,0.015377
+gpm_lp,max_delays_ns,1
+gpm_lp,period_ns,1
+gpm_lp,power_mw,54.0314
+gpm_lp,region_rate,1.00391
+gpm_lp,setup_slack_ns,0.045953
+gpm_lp,synth_cells,33403
+gpm_lp,timed_endpoints,50769
+gpm_lp,wire_length_um,310471
