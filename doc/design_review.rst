@@ -88,12 +88,15 @@ flow check that covers the row.
        a short core reset could pass unseen by the bus side, and the streams,
        framed only by the descriptor count, were misframed for every later
        CU.
-     - An hclk copy of the core reset clears the held descriptor and drives
-       core_up and the CU_SIZE ERROR window. Only that copy resets the
-       handshake source. The handshake synchronizers have no reset, the
-       request rises only while the acknowledge is low, and the core takes a
-       request only after it has seen it low. Both streams restart at a CU
-       boundary.
+     - An hclk copy of the core reset clears the held descriptor and opens
+       the CU_SIZE ERROR window. Only that copy resets the handshake source.
+       The handshake synchronizers have no reset, the request rises only
+       while the acknowledge is low, and the core takes a request only after
+       it has seen it low. Both streams restart at a CU boundary. From
+       release 1.6 the hclk synchronizer also holds the request that the
+       core sees at 0 from the fall until its copy is released, and core_up
+       waits for the core synchronizer's release flag, so neither copy's
+       release can overtake the other's.
      - test=handshake, test=core_reset and test=bus_reset, each checking
        every later result against the model, and sign-off's crossing check.
    * - DR-07
@@ -172,7 +175,9 @@ flow check that covers the row.
      - Each reset synchronizer captures the assertion at once and passes it
        through two more flops before any logic or port, so assertion and
        release both arrive at a clock edge. ``core_rst_n`` must stay low for
-       at least one hclk period.
+       at least one hclk period. The two copies therefore reach their logic
+       at edges of different clocks, and from release 1.6 the handshake
+       orders them as DR-06 gives.
      - test=core_reset (CU_SIZE writes in every hclk cycle around both edges
        of ``core_rst_n``, every response and result checked) and
        test=handshake.

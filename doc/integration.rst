@@ -1071,8 +1071,9 @@ it is in reset. The Hosur-GPM interface gives every edge count in full in its se
      - The ``hclk`` copy of the reset is asserted from the 2nd ``hclk`` edge after the fall to the 4th after
        the rise. It clears the held descriptor, STATUS.core_up reads 0 and CU_SIZE writes get ERROR. MODE,
        ID and every other access are unchanged. STATUS.error (release 1.2) is kept, and those ERRORs set it.
-     - The first CU_SIZE write that can be accepted is checked at the 5th ``hclk`` edge after the rise. Both
-       streams restart at a CU boundary, with the first beat of a CU written after the reset.
+     - Poll STATUS until core_up reads 1. The first CU_SIZE write that can be accepted is checked at the
+       next ``hclk`` edge, the 5th after the rise at the rated clocks. Both streams restart at a CU boundary,
+       with the first beat of a CU written after the reset.
    * - ``hresetn``
      - Unchanged. A CU_SIZE write answered OKAY before the reset is delivered exactly once, and queued CUs
        finish and deliver their results.

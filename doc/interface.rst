@@ -5,22 +5,28 @@ The ``gpm`` block takes the source samples and up to six merge candidate
 predictions of one luma CU on two valid/ready streams, and returns the best
 geometric partition split, the best ordered candidate pair and that pair's
 cost on a third. You set the number of candidates and hand over each CU's
-size through an AHB-Lite register slave. The function itself is given in
-doc/specification.rst. This document gives everything that can be seen at the
-ports and registers, and it is the reference for the testbench.
+size through an AHB-Lite register slave. The function itself is given in the
+Hosur-GPM specification. This document gives everything that can be seen at
+the ports and registers, and it is the reference for the testbench.
 
 Clocks
 ------
 
-======== ========= =====================================================
-Clock    Frequency Clocks
-======== ========= =====================================================
-core_clk 1.0 GHz   Streams, result, every unit but the register slave
-hclk     500 MHz   Register slave, descriptor holding register
-======== ========= =====================================================
+======== ================================= =================================================
+Clock    Frequency                         Clocks
+======== ================================= =================================================
+core_clk 10 MHz to 1.0 GHz (rated 1.0 GHz, Streams, result, every unit but the register slave
+         1.2 GHz for the 1.2 GHz grade)
+hclk     Any up to 500 MHz (rated 500 MHz) Register slave, descriptor holding register
+======== ================================= =================================================
 
-The two clocks are asynchronous to each other. In scan mode (``test_mode`` =
-1) the hclk domain is clocked from ``core_clk`` as well, and shift runs at
+The two clocks are asynchronous to each other, and the block works at any
+pair of frequencies in these ranges. Counts in hclk edges that include steps
+of the core (busy and desc_free in STATUS) hold while ``core_clk`` runs at
+least as fast as hclk, and grow by the core's ``core_clk`` edges when it runs
+slower. Either clock may stop and restart at any time outside a core reset,
+and the block then waits and loses nothing. In scan mode (``test_mode`` = 1)
+the hclk domain is clocked from ``core_clk`` as well, and shift runs at
 100 MHz.
 
 Ports
@@ -261,7 +267,8 @@ taken the CU's descriptor and a prediction bank is free, so the two streams
 of one CU run side by side. You should drive the two streams independently.
 The block holds at most two candidates of a CU before that CU's source is
 complete, so if one producer feeds both streams in turn, it must send each
-CU's source beats before its prediction beats.
+CU's source beats before its prediction beats, and a CU's source only after
+the prediction beats of the CU two before it.
 
 With both streams and ``res_ready`` never idle, results of back-to-back CUs
 follow at the intervals given in the specification's throughput table.
@@ -283,7 +290,8 @@ The pair gives the two candidates as follows:
 
 You can hold ``res_ready`` at 0 for any time. Two results can wait in the
 block. Beyond that the pair stage, then the region pass, and at last both
-streams stop (their readies fall). No result is lost, reordered or repeated,
+streams stop (their readies fall). The block takes every beat of at least
+four CUs, those of the two waiting results included, before the streams stop. No result is lost, reordered or repeated,
 and every result still matches the reference model once ``res_ready``
 returns.
 
@@ -313,11 +321,14 @@ Higher bits of ``hwdata`` are ignored.
    * - desc_free
      - The descriptor holding register is empty. It reads 0 from the edge
        that accepts a CU_SIZE write until the core has acknowledged that
-       descriptor, which takes a few hclk cycles and longer while the core's
-       queue of four descriptors is full. A core reset sets it to 1.
+       descriptor, which takes at most 12 hclk cycles from the accepting edge
+       while the queue has room, and longer while the core's queue of four
+       descriptors is full. A core reset sets it to 1 at the 3rd hclk edge
+       after core_rst_n falls.
    * - core_up
-     - The hclk copy of the core reset is released. It reads 0 while a
-       CU_SIZE write would get ERROR because of a core reset.
+     - Both copies of the core reset are released, or about to be. It reads
+       0 while a CU_SIZE write would get ERROR because of a core reset (see
+       Core reset).
    * - busy
      - An accepted CU has not yet delivered its result. It reads 1 in the
        very next transfer after a CU_SIZE write is accepted, and stays 1
@@ -486,9 +497,14 @@ move a count by one edge, and the testbench must accept either count.
 Core reset
 ~~~~~~~~~~
 
-Hold ``core_rst_n`` low for at least one hclk period (2 ns), with both clocks
-running. The reset is captured at once and passes through two more flops in
-each domain, so it reaches the logic at a clock edge in both directions.
+Hold ``core_rst_n`` low for at least one hclk period (2 ns at 500 MHz), with
+both clocks running. The reset is captured at once and passes through two more
+flops in each domain, so it reaches the logic at a clock edge in both
+directions. The hclk side keeps its request to the core low from the fall
+until its own copy is released, and it reports core_up only once the core's
+copy is one ``core_clk`` edge from release. A descriptor answered before the
+reset therefore never reaches the core after it, and every descriptor accepted
+after core_up reads 1 does.
 
 .. list-table::
    :header-rows: 1
@@ -506,14 +522,22 @@ each domain, so it reaches the logic at a clock edge in both directions.
      - All dropped. None of them gives a result.
    * - hclk copy of the reset
      - Asserted from the 2nd hclk edge after the fall to the 4th hclk edge
-       after the rise. It clears the held descriptor and the request.
+       after the rise. It clears the held descriptor and the request at the
+       3rd hclk edge after the fall.
    * - STATUS.core_up
-     - 0 while the hclk copy is asserted.
+     - 0 from the 2nd hclk edge after the fall. 1 again from the later of
+       the 4th hclk edge after the rise and the 2nd hclk edge after the 3rd
+       ``core_clk`` edge after the rise. At the rated clocks, and whenever
+       ``core_clk`` runs faster than 1.5 times hclk, that is the 4th hclk
+       edge after the rise.
    * - CU_SIZE writes
      - ERROR when the check edge (the end of the wait state) is from the 3rd
-       hclk edge after the fall up to and including the 4th hclk edge after
-       the rise. A write checked at the 2nd edge after the fall or earlier
-       gets OKAY and is dropped with the rest.
+       hclk edge after the fall up to and including the edge at which
+       core_up rises. A write checked at the 2nd edge after the fall or
+       earlier gets OKAY and is dropped with the rest. Such a write ends
+       before a STATUS read can return core_up = 0, so every CU whose write
+       got OKAY before that read is dropped unless its result has
+       transferred, and every later OKAY is kept.
    * - STATUS.error
      - Neither set nor cleared by the core reset itself. The ERROR responses
        of the CU_SIZE writes above set it like any other ERROR. A STATUS read
@@ -529,9 +553,9 @@ You must not resume a stream in the middle of a dropped CU. A result that
 waited under ``res_ready`` = 0 when the reset came is gone, and ``res_valid``
 stays 0 until the result of a CU written after the reset.
 
-The first CU_SIZE write that can be accepted is the one checked at the 5th
-hclk edge after ``core_rst_n`` rises. Its CU streams and delivers its result
-as in normal operation.
+The first CU_SIZE write that can be accepted is the one checked at the hclk
+edge after core_up rises, the 5th hclk edge after ``core_rst_n`` rises at the
+rated clocks. Its CU streams and delivers its result as in normal operation.
 
 Bus reset
 ~~~~~~~~~

@@ -280,11 +280,27 @@ its assertion at once in two flops with an asynchronous clear, and two more
 plain flops follow before any logic or port uses it. Assertion and release
 therefore both reach the logic at a clock edge, and no flop or port sees the
 asynchronous edge. In scan mode the synchronizers pass the pin straight
-through. The core copy resets every core flop that needs a reset. The hclk
-copy clears the held descriptor and the handshake source, drives
-STATUS.core_up and opens the CU_SIZE ERROR window. Every other flop has a
-synchronous reset or none, because ASAP7 has no scan flop with an
-asynchronous reset.
+through to the logic. The core copy resets every core flop that needs a reset.
+The hclk copy clears the held descriptor and the handshake source, and opens
+the CU_SIZE ERROR window. Every other flop has a synchronous reset or none,
+because ASAP7 has no scan flop with an asynchronous reset.
+
+The two copies reach their logic at edges of different clocks, so the
+handshake orders them. The hclk synchronizer holds the request that the core
+sees at 0 from the fall until its copy is released: its second clear flop
+covers the time up to its own release, and the copy itself covers the time
+from the 2nd hclk edge after the fall. A CU_SIZE OKAY of the 1st or 2nd hclk
+edge after the fall raises the request for one cycle before the hclk copy
+clears it, and this hold keeps that request from a core that has already left
+reset. The core synchronizer has a release flag, cleared at once by the pin
+and set one ``core_clk`` edge before the core logic leaves reset. STATUS.core_up
+is the hclk copy's release ANDed with that flag through a two-flop
+synchronizer on hclk, so no CU_SIZE write is accepted while the core could
+still miss its request. The core arms on the low request two edges after its
+release flag rises, before any request that core_up allowed can reach it
+through its synchronizer. The order holds at every ratio and phase of the two
+clocks. When ``core_clk`` runs faster than 1.5 times hclk the flag is seen
+before the hclk copy's own release, so core_up keeps its edge counts.
 
 ``hresetn`` is released synchronously to ``hclk``, as the AMBA bus reset is.
 The hclk domain uses it directly as a synchronous reset, so the block serves
@@ -297,7 +313,8 @@ A descriptor crosses from hclk to ``core_clk`` by a four-phase handshake of
 level signals with held data. The source raises its request only while the
 synchronized acknowledge is low and lowers it once that is high. The core
 takes a request only after it has seen the request low since its own reset,
-and only with room in its queue. The synchronizer flops of the handshake have
+and only with room in its queue. A core reset puts both sides back in order
+as described above. The synchronizer flops of the handshake have
 no reset, so a reset of one side alone never makes a false or a double
 descriptor. The core raises its busy flag no later than its acknowledge.
 STATUS.busy is the OR of the held descriptor, the request, the synchronized

@@ -1,4 +1,4 @@
-# Project entries of gpm, shared by release 1.1's configuration, the ECO's and the 1.2 GHz grade's
+# Project entries of gpm, shared by every level's configuration
 
 # Scan ports in func mode, constrained like the source stream, although
 # case analysis on scan_en leaves them no path to or from a register
@@ -39,26 +39,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The chains are stitched by placement after the first global placement and stitched again along the clock tree in the clock stage. In the RTL scan_in is unread and scan_out is tied low."
 
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "The core reset pin is asynchronous. Two reset synchronizers, one on core_clk and one on hclk, assert at once and release on their clock."
-
+# Resets in scan mode (each level names the core reset's crossing in func mode)
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
 modes = ["scan"]
 reason = "In scan mode test_mode bypasses both reset synchronizers, and the pin is timed against core_clk like any other input."
 
-# Descriptor handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_host.request"]
-to = ["u_desc_queue.u_req_sync.sync_meta"]
-reason = "The four-phase request is a level signal into a two-flop synchronizer on core_clk."
-
+# Descriptor handshake (each level names the request's crossing)
 [[crossing]]
 scheme = "qualified"
 from = ["u_host.held_descriptor"]

@@ -21,14 +21,15 @@ set bus_synchronizers [registers_of hclk *.sync_meta*]
 # Every bound below is one core_clk period, the shorter of the two, and ignores
 # clock latency, so that it means the same before and after the clock tree.
 
-# Bound desc_req and desc_data into the descriptor queue. The request enters
-# its synchronizer, and the held descriptor is read two core_clk edges after
-# that, so one period of skew between them leaves a cycle spare.
+# Bound desc_req, its gate from the hclk reset synchronizer and desc_data into
+# the descriptor queue. The request enters its synchronizer, and the held
+# descriptor is read two core_clk edges after that, so one period of skew
+# between them leaves a cycle spare.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $queue_registers
 # Drop the hold check of the same paths, because the clocks have no fixed phase
 set_false_path -hold -from [get_clocks hclk] -to $queue_registers
 
-# Bound desc_ack and core_busy into the bus-side synchronizer
+# Bound desc_ack, core_busy and the core's release flag into the bus-side synchronizers
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $bus_synchronizers
 # Drop the hold check of the same paths, because the clocks have no fixed phase
 set_false_path -hold -from [get_clocks core_clk] -to $bus_synchronizers
