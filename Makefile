@@ -337,21 +337,14 @@ signoff-design: final views
 	done; \
 	echo "signoff: $(SIGNOFF_CONFIG): $$failed failed"; test $$failed -eq 0
 
-# Rebuild every result and sign off release 1.1's database, the ECO built on it, the 1.2 GHz
-# grade, the low-power revision and its portrait derivative, each with its own checks
+# Rebuild every result and sign off release 1.1's database, release 1.2's design laid out anew, the
+# 1.2 GHz grade, the low-power revision and its portrait derivative, each with its own checks
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff: final views
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-design || failed=$$((failed + 1)); \
-	echo "signoff: make eco-build"; \
-	if $(MAKE) --no-print-directory eco-build; then \
-	  echo "signoff: signoff run $(ECO_CONFIG) --out build/signoff-$(ECO_NAME)"; \
-	  signoff run $(ECO_CONFIG) --out build/signoff-$(ECO_NAME) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	  for check in $(ECO_CHECKS); do \
-	    echo "signoff: $$check"; \
-	    $$check || { echo "signoff: failed: $$check"; failed=$$((failed + 1)); }; \
-	  done; \
-	else echo "signoff: failed: make eco-build"; failed=$$((failed + 1)); fi; \
+	echo "signoff: make eco1-signoff"; \
+	$(MAKE) --no-print-directory eco1-signoff || failed=$$((failed + 1)); \
 	echo "signoff: make grade-signoff"; \
 	$(MAKE) --no-print-directory grade-signoff || failed=$$((failed + 1)); \
 	echo "signoff: make lp-signoff"; \
@@ -399,12 +392,13 @@ bench-full:
 # The levels' groups run side by side, each step in its group in turn, and the
 # derivative's refusal of the revision's placement runs once both are placed.
 CI_JOBS ?= 8
-CI_GROUPS = bench base grade lp tall
-CI_STEPS_bench = model-test check-tests bench-full eco-bench
+CI_GROUPS = bench base eco1 grade lp tall
+CI_STEPS_bench = model-test check-tests bench-full eco1-bench
 CI_STEPS_base = place equiv early check check-fail
 ifneq ($(wildcard sim.mk),)
 CI_STEPS_base += gate-sim gate-sim-fail
 endif
+CI_STEPS_eco1 = $(ECO1_CI_STEPS)
 CI_STEPS_grade = $(GRADE_CI_STEPS)
 CI_STEPS_lp = $(LP_CI_STEPS)
 CI_STEPS_tall = $(TALL_CI_STEPS)
@@ -427,7 +421,7 @@ $(addprefix ci-,$(CI_GROUPS) last): ci-%:
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory lp-copy grade-copy eco-copy > $(CI_OUT)/copies.log 2>&1 || { cat $(CI_OUT)/copies.log; exit 1; }; \
+	$(MAKE) --no-print-directory lp-copy grade-copy eco1-copy > $(CI_OUT)/copies.log 2>&1 || { cat $(CI_OUT)/copies.log; exit 1; }; \
 	$(MAKE) --no-print-directory -j $(words $(CI_GROUPS)) --output-sync=target $(addprefix ci-,$(CI_GROUPS)); \
 	$(MAKE) --no-print-directory ci-last; \
 	passed=0; failed=0; \
@@ -439,9 +433,8 @@ ci:
 	echo "ci: $$passed passed, $$failed failed in $$(($$(date +%s) - start)) s"; test $$failed -eq 0
 
 # Hand-off folder for chip integration, copied from the views and the final database of the release
-# Release 1.2 hands off the ECO's database.
 HANDOFF ?= build/handoff
-HANDOFF_FROM ?= $(ECO_RUN)
+HANDOFF_FROM ?= $(RUN)/final
 CLONE_RECORD ?= runs/clones.rst
 HANDOFF_FILES = gpm.gds gpm.lef gpm_SS.lib gpm_FF.lib gpm.v gpm_SS.spef gpm_FF.spef gpm_func.sdc gpm_scan.sdc \
   clones.rst
@@ -482,8 +475,8 @@ clean:
 # Simulation checks, where the testbench side provides them
 -include sim.mk
 
-# Release 1.2's ECO on the spare cells
-include eco.mk
+# Release 1.2's design, laid out anew
+include eco1.mk
 
 # The 1.2 GHz speed grade
 include grade.mk

@@ -1,5 +1,8 @@
 # Release 1.2: the sticky error flag, made as a metal-only change on release 1.1's spare cells
 #
+# From release 1.6 the Makefile no longer includes this file, because gpm_eco1 is laid out anew from the
+# patched RTL (eco1.mk). Its targets run at commit 233f31a.
+#
 # eco/ holds the patches of the RTL and of the testbench. Make applies them to a copy under
 # build/, which sign-off's ECO configuration names as its design. The copy is resynthesized only
 # as the reference of the equivalence check: the layout is release 1.1's, changed by

@@ -1,6 +1,6 @@
 # 1.2 GHz speed grade of gpm
 #
-# The grade is release 1.2's design, with the sticky error flag in logic, built beside release
+# The grade is release 1.2's design, with the sticky error flag in logic and the core reset repair, built beside release
 # 1.x in a folder of its own with its own constraints and settings. Each grade-STAGE target runs
 # the same stage rule with the grade's variables, so that release 1.x's build reads nothing of it.
 
@@ -22,17 +22,18 @@ GRADE_STAGES = synth floorplan place clock route eco final gds views equiv check
 
 .PHONY: grade-copy $(addprefix grade-,$(GRADE_STAGES)) grade-signoff grade-ci
 
-# Copy release 1.1's RTL and testbench, apply release 1.2's patches, and give core_clk the grade's period
+# Copy release 1.1's RTL and testbench, apply release 1.2's patches and the reset repair, and give core_clk the
+# grade's period
 grade-copy: $(GRADE_COPY)/design.json
 
 $(GRADE_COPY)/key: FORCE
 	@mkdir -p $(GRADE_COPY)
-	@$(STAGE_KEY) $@ $(ECO_PATCHES) design.json $(RTL_FILES) $(RTL_SOURCES) $(wildcard tb/*) \
+	@$(STAGE_KEY) $@ $(ECO1_PATCHES) design.json $(RTL_FILES) $(RTL_SOURCES) $(wildcard tb/*) \
 	  scripts/eco_copy.py --text "$(GRADE_PERIOD_NS) $(GRADE_SDC_FUNC)"
 
 $(GRADE_COPY)/design.json: $(GRADE_COPY)/key
-	@echo "grade-copy: $(ECO_PATCHES) applied to a copy in $(GRADE_COPY), core_clk at $(GRADE_PERIOD_NS) ns"
-	$(PYTHON) scripts/eco_copy.py --copy $(GRADE_COPY) --patch $(ECO_PATCHES) \
+	@echo "grade-copy: $(ECO1_PATCHES) applied to a copy in $(GRADE_COPY), core_clk at $(GRADE_PERIOD_NS) ns"
+	$(PYTHON) scripts/eco_copy.py --copy $(GRADE_COPY) --patch $(ECO1_PATCHES) \
 	  --clock core_clk=$(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_FUNC)
 
 # Run one stage or check of the grade

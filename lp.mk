@@ -2,13 +2,13 @@
 #
 # The revision is release 1.2's design, with the sticky error flag in logic and each SRAM clocked
 # only when it is accessed, built in a folder of its own from a copy of the RTL with release 1.2's
-# patches and its own. Each lp-STAGE target runs the same stage rule with the revision's
+# patches, its own and the core reset repair. Each lp-STAGE target runs the same stage rule with the revision's
 # variables, so that release 1.x's build reads nothing of it.
 
 LP ?= gpm_lp
 LP_RUN ?= build/$(LP)
 LP_COPY = $(LP_RUN)/src
-LP_PATCHES = $(ECO_PATCHES) eco/lp_rtl.patch
+LP_PATCHES = $(ECO_PATCHES) eco/lp_rtl.patch $(RESET_PATCHES)
 LP_CONFIG = signoff/$(LP).toml
 LP_GATE_CHECKERS = tests/gating/gate_check.sv tests/gating/sram_gate_check.sv
 LP_VARS = RUN=$(LP_RUN) RTL_FILES=$(LP_COPY)/rtl/files.f SIGNOFF_CONFIG=$(LP_CONFIG) \
@@ -27,7 +27,7 @@ LP_STAGES = synth floorplan place clock route eco final gds views equiv check ch
 
 .PHONY: lp-copy $(addprefix lp-,$(LP_STAGES)) lp-bench lp-signoff lp-abstract lp-ci
 
-# Copy release 1.1's RTL and testbench, and apply release 1.2's patches and the revision's
+# Copy release 1.1's RTL and testbench, and apply release 1.2's patches, the revision's and the reset repair
 lp-copy: $(LP_COPY)/design.json
 
 $(LP_COPY)/key: FORCE

@@ -18,21 +18,21 @@ LP_EQUIV_FAIL_PATCH = tests/cases/lp_equiv/sample_gate_write_only.patch
 LP_EQUIV_GATES = yosys -q -l {log} -p 'read_liberty -lib {libs}; read_verilog -icells {in}; \
   hierarchy -top gpm; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr {out}'
 
-LP_EQUIV_ARGS = --golden $(ECO_COPY)/rtl/files.f --candidate $(LP_COPY)/rtl/files.f \
+LP_EQUIV_ARGS = --golden $(ECO1_COPY)/rtl/files.f --candidate $(LP_COPY)/rtl/files.f \
   --models $(LP_EQUIV_MODELS) --libs $(LP_EQUIV_CELL_LIBS) --reference "$(LP_EQUIV_REFERENCE)" \
   --gates "$(LP_EQUIV_GATES)" --checker "$(LP_EQUIV)" --wall $(LP_EQUIV_WALL) $(LP_EQUIV_READ)
 
 .PHONY: lp-equiv-release lp-equiv-release-scan lp-equiv-release-fail
 
 # Prove the revision's RTL equal to release 1.2's, with scan_en at 0
-lp-equiv-release: $(ECO_COPY)/design.json $(LP_COPY)/design.json
+lp-equiv-release: $(ECO1_COPY)/design.json $(LP_COPY)/design.json
 	$(PYTHON) scripts/lp_equiv.py --name $@ $(LP_EQUIV_ARGS) --job $(LP_EQUIV_JOB) --out $(LP_EQUIV_OUT)/proof
 
 # Prove the same with scan_en free
-lp-equiv-release-scan: $(ECO_COPY)/design.json $(LP_COPY)/design.json
+lp-equiv-release-scan: $(ECO1_COPY)/design.json $(LP_COPY)/design.json
 	$(PYTHON) scripts/lp_equiv.py --name $@ $(LP_EQUIV_ARGS) --job $(LP_EQUIV_SCAN_JOB) --out $(LP_EQUIV_OUT)/scan
 
 # Find the difference of a sample bank whose upper macro is clocked on writes alone
-lp-equiv-release-fail: $(ECO_COPY)/design.json $(LP_COPY)/design.json
+lp-equiv-release-fail: $(ECO1_COPY)/design.json $(LP_COPY)/design.json
 	$(PYTHON) scripts/lp_equiv.py --name $@ $(LP_EQUIV_ARGS) --job $(LP_EQUIV_JOB) \
 	  --patch $(LP_EQUIV_FAIL_PATCH) --expect different --out $(LP_EQUIV_OUT)/fail

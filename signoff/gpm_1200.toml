@@ -1,5 +1,5 @@
 # 1.2 GHz speed grade: release 1.2's design, built in its own folder with its own constraints
-include = ["signoff/gpm_1200.limits.toml", "signoff/gpm_common.toml"]
+include = ["signoff/gpm_1200.limits.toml", "signoff/gpm_common.toml", "signoff/gpm_reset.toml"]
 design = "$copy/design.json"
 
 # Folder of the patched copy of the RTL and testbench, with core_clk at 833 ps

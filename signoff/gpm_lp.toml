@@ -1,6 +1,6 @@
 # Low-power revision: release 1.2's design with each SRAM clocked only when it is accessed,
 # built in its own folder at 1.0 GHz
-include = ["signoff/gpm_lp.limits.toml", "signoff/gpm_common.toml"]
+include = ["signoff/gpm_lp.limits.toml", "signoff/gpm_common.toml", "signoff/gpm_reset.toml"]
 design = "$copy/design.json"
 
 # Folder of the patched copy of the RTL and testbench

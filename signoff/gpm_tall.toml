@@ -1,5 +1,5 @@
 # Portrait derivative of the low-power revision, the revision's RTL on its own outline at 1.0 GHz
-include = ["signoff/gpm_tall.limits.toml", "signoff/gpm_common.toml"]
+include = ["signoff/gpm_tall.limits.toml", "signoff/gpm_common.toml", "signoff/gpm_reset.toml"]
 design = "$copy/design.json"
 
 # Folder of the revision's patched copy of the RTL and testbench
