@@ -14,6 +14,7 @@ ECO1_COPY = $(ECO1_RUN)/src
 ECO1_PATCHES = $(ECO_PATCHES) $(RESET_PATCHES)
 ECO1_CONFIG = signoff/$(ECO1).toml
 ECO1_VARS = RUN=$(ECO1_RUN) RTL_FILES=$(ECO1_COPY)/rtl/files.f SIGNOFF_CONFIG=$(ECO1_CONFIG) \
+  GRADE_SETTINGS=flow/$(ECO1).tcl \
   SIM_OUT=$(ECO1_RUN)/sim EQUIV_FINAL_DIR=$(realpath build)/equiv-final-$(ECO1) HANDOFF=build/handoff-$(ECO1) \
   READBACK_OUT=build/readback-$(ECO1) HANDOFF_FROM=$(ECO1_RUN)/final \
   SIGNOFF_OUT=build/signoff-$(ECO1) EARLY_OUT=build/signoff-early-$(ECO1) GATE_SIM_OUT=$(ECO1_RUN)/gate-sim \
