@@ -6,10 +6,44 @@ ten SRAM macros. The chip places four instances, one for each mode-decision pipe
 the motion compensation unit that feeds it along its west edge. What the block does at its ports is given in
 the Hosur-GPM interface, and its function in the Hosur-GPM specification.
 
-Every table names the run and commit that it comes from. The figures of this edition come from run R12 at
-commit 7083f65, the release run of gpm 1.2, whose record is R12: release 1.2. They are figures of the ECO's
-database, release 1.1's layout with the changes of section Release 1.2. The sections on the 1.2 GHz grade and the
-low-power revision give their own runs, R17 and R20.
+Every table names the run and commit that it comes from. The sections of releases 1.2 to 1.5 give the
+figures of those releases' own runs (R12, R17, R20 and R26). Release 1.6 replaces all four databases with
+repaired ones, and its section gives what changes for you and the figures of run R28.
+
+Release 1.6
+-----------
+
+Release 1.6 repairs the core reset's handshake in ``gpm_eco1`` (release 1.2's design), ``gpm_1200``,
+``gpm_lp`` and ``gpm_tall``. Each stays a drop-in for its own level: outline, keep-out, macro places and
+every pin with its place, layer and order are unchanged. ``make eco1-abstract``, ``grade-abstract`` and
+``lp-abstract`` compare the first three with release 1.1's abstract, and the derivative's outline and pins
+come from the same scripts and settings as in release 1.5, held by its floorplan check. The netlists, parasitics, timing models and the abstracts'
+obstructions are new, so you must read every view again. ``gpm_eco1`` is no longer release 1.1's database
+with metal changes but a layout of its own, and all 264 of its spare cells are free.
+
+Your driver must poll STATUS until core_up reads 1 after a core reset before it writes CU_SIZE, as before. At
+the rated clocks core_up returns at the same hclk edge as in earlier releases. With ``core_clk`` slower than
+1.5 times hclk it returns later, once the core logic is about to leave reset (Hosur-GPM interface, section
+Core reset). Hold ``core_rst_n`` low for at least one hclk period with both clocks running.
+
+.. table:: Release 1.6 at the ports and in timing (run R28)
+
+   ==================================  ============  ============  ============  ============
+   Figure                              gpm_eco1      gpm_1200      gpm_lp        gpm_tall
+   ==================================  ============  ============  ============  ============
+   Commit                              d250f8f       1123b97       b4ef45d       1123b97
+   core_clk setup at SS                +48.9 ps      +40.9 ps      +48.2 ps      +47.2 ps
+   hclk setup at SS                    +530.9 ps     +534.6 ps     +541.7 ps     +532.2 ps
+   Hold at FF, both modes              +15.0 ps      +14.9 ps      +15.1 ps      +15.0 ps
+   Worst port hold at FF               +30.7 ps      +23.8 ps      +23.4 ps      +22.3 ps
+   Workload power at SS                73.057 mW     88.017 mW     53.888 mW     53.887 mW
+   Timing model arcs at SS and FF      586           586           586           586
+   ==================================  ============  ============  ============  ============
+
+The commit of each column is the one whose clean clone built it. Every later commit up to ``b4ef45d`` leaves
+that level's inputs alone, except that the derivative reads the revision's settings, whose new values it sets
+itself, and its DEF rebuilt at ``b4ef45d`` is the same. The port tables of the earlier sections keep their own
+releases' figures, and the port budgets and pin places are the same.
 
 Release 1.2
 -----------

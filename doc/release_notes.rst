@@ -13,6 +13,109 @@ Figures of paths through an SRAM rest on the macros' typical-only Liberty views,
 estimates in every release. Static drop is computed with every M9 supply pin fed, because there is no bump
 map yet. An open point of one release stays open in the later ones unless their section closes it.
 
+Release 1.6: core reset repair
+------------------------------
+
+Release 1.6 of gpm is commit ``b4ef45d``, run R28 (R27 and R28: the core reset repair). It repairs the
+core reset's handshake in every level that releases 1.2 to 1.5 carried: ``gpm_eco1`` (release 1.2's design),
+``gpm_1200``, ``gpm_lp`` and ``gpm_tall``. Each is a drop-in for its own level of the earlier releases, with
+the same outline, keep-out, macro places and pins, but a new netlist and new views, which you must read
+again. Release 1.1 (``gpm``) keeps its frozen RTL, both faults included, and still rebuilds with R11's DEF.
+
+Before the repair a core reset could deliver a CU that it had dropped, or stall the block for good:
+
+- A CU_SIZE write answered OKAY at the 1st hclk edge after ``core_rst_n`` fell raised the request one edge
+  later, before the hclk copy of the reset cleared it. A core that had already left reset took it, and that
+  CU took the beats of the next CU written after the reset. With hclk slower than 500 MHz or the 1.2 GHz
+  grade's clock this happened for some phases of a short reset.
+- With ``core_clk`` slower than about 200 MHz, STATUS.core_up read 1 before the core logic had left reset. A
+  CU_SIZE write accepted then was never taken, STATUS.busy stayed 1 and every later CU_SIZE got ERROR.
+- The pair stage's assertion ``a_units_busy_across_cu`` looked 18 cycles back across a reset and fired after
+  a core reset or a short power-up reset. Results were right.
+
+The repair is ``eco/reset_rtl.patch``, applied after release 1.2's patches and, for the revision and the
+derivative, after the revision's. The hclk synchronizer holds the request that the core sees at 0 from the
+fall until its own copy is released, and STATUS.core_up waits for a release flag of the core's synchronizer.
+The assertion holds off until 18 cycles after a reset. At the rated clocks every edge count of the interface
+is kept. The interface now gives each clock's range (``core_clk`` from 10 MHz, hclk at any frequency up to
+500 MHz) and core_up's edge for every pair of frequencies (Hosur-GPM interface, sections Clocks and Core
+reset), and it answers six questions that its text had left open: desc_free's bound and its edge in a core
+reset, stopped clocks, one producer for both streams, the beats taken while results wait, and which CUs a
+core reset drops.
+
+``gpm_eco1`` is laid out anew by ``make eco1-STAGE`` in ``build/gpm_eco1/`` from the patched RTL, with release
+1.1's constraints and settings and its own ``flow/gpm_eco1.tcl``, which hangs the SRAM clocks on BUFx8
+buffers (R28). The metal-only change of release 1.2 (``eco.mk``, ``flow/eco_spares.tcl``, Release 1.2
+metal-only ECO) is outside the build and CI and runs at commit ``233f31a``. Its spare cells are all free again,
+and the flag's flop is on a scan chain.
+
+Tests
+~~~~~
+
+The bench's twelve runs are sign-off's limit, so ``eco/reset_tb.patch`` extends ``+test=core_reset``, which
+changes both clock periods at run time after its own content:
+
+- CU_SIZE writes checked at the 1st and at the 2nd hclk edge after resets of one hclk period plus 10 to
+  310 ps, at four phases, with ``core_clk`` at 833 ps and hclk at 2.0 ns, and with hclk at 2.3 and 5.0 ns. Each
+  write must get OKAY and be dropped, and a 16x8 CU written once core_up reads 1 must give the model's result.
+- Three 6 ns resets with ``core_clk`` at 9 ns and at 100 ns. A CU written as soon as core_up reads 1 must
+  stream and finish, and later writes must be accepted.
+- Resets of 2 ns at every delay from 140 to 160 ``core_clk`` cycles after a CU's last prediction beat, with
+  results held, and no assertion may fire.
+
+The bench also keeps its own account of the CUs that a reset drops, and after every core reset checks that no
+beat is taken before a new CU is written and that core_up follows the interface. Run alone on release 1.2's
+RTL, every part fails except the race at the 2nd hclk edge (Runs, section R27 and R28).
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit ``1123b97``, with the locked files beside it and an empty build folder, ran ``make
+signoff SIGNOFF_ARGS=--record``. Sign-off passed on every level, but the project's clock check refused two
+whole ``core_clk`` spreads at SS: ``gpm_eco1`` at 80.1 ps, where release 1.1's SRAM clock buffers led the
+registers by 8.8 ps, and ``gpm_lp`` at 102.8 ps, where an SRAM gate hung on a net high in the tree. Commit
+``d250f8f`` puts ``gpm_eco1``'s SRAM clocks on BUFx8 buffers, and ``b4ef45d`` hangs the revision's gates on
+their nearest leaf's input net, as the derivative's are. Clean clones of those commits then rebuilt and signed
+off the two levels with ``make eco1-signoff`` and ``make lp-signoff``. The derivative, rebuilt at ``b4ef45d``,
+gives the first pass's final DEF byte for byte (Runs, section R28).
+
+Every level gave ``SIGNOFF PASS`` (28 passed each, the lock compared in every record run), and every own check
+of the five passed in its final run: release 1.1 (``gpm``, R11's DEF ``d5a653e3…d2c1d9ee1``), ``gpm_eco1``
+(``d9be93bc…``), ``gpm_1200`` (``40b2e7e5…``), ``gpm_lp`` (``c6b1d2a0…``) and ``gpm_tall`` (``7299d76f…``). ``signoff run
+--release`` gave ``SIGNOFF PASS`` for ``gpm``, ``gpm_eco1``, ``gpm_1200``, ``gpm_lp`` and ``gpm_tall``, 29 passed each.
+
+=====================================  ============  ============  ============  ============
+Figure (R28)                           gpm_eco1      gpm_1200      gpm_lp        gpm_tall
+=====================================  ============  ============  ============  ============
+core_clk setup at SS                   +48.9 ps      +40.9 ps      +48.2 ps      +47.2 ps
+Hold at FF, both modes                 +15.0 ps      +14.9 ps      +15.1 ps      +15.0 ps
+Workload power at SS                   73.057 mW     88.017 mW     53.888 mW     53.887 mW
+Whole core_clk spread at SS            67.8 ps       79.2 ps       78.8 ps       66.5 ps
+Hold cells                             2,302         2,317         2,901         2,900
+=====================================  ============  ============  ============  ============
+
+CI (``.ci/run`` with an empty HOME on a clean clone) adds ``gpm_eco1``'s flow through placement, its proof,
+sign-off's early run and its floorplan checks, and runs the repaired bench in ``eco1-bench``. At commit ``b4ef45d`` it gave ``ci: 38 passed, 0 failed`` in 1,030 s, beside the release runs.
+
+Open points
+~~~~~~~~~~~
+
+- A CU_SIZE write checked at the 2nd hclk edge races only when a metastable capture moves the hclk copy by
+  one edge, which simulation does not model, so its part passes on the unrepaired RTL too. The short
+  power-up reset (about 11 cycles in every run) does not fire the assertion on the unrepaired RTL either,
+  because the bench starts from zeros.
+- With a random two-state start, three assertions of the result path (``a_claim_free_bank``,
+  ``a_write_claimed_bank``, ``a_no_overrun``) fire at the first ``core_clk`` edge, before any reset reaches the
+  logic, on the repaired and the unrepaired RTL alike. Their guard takes the synchronizer's random start for
+  a reset. The bench is not affected.
+- The hclk counts of busy and desc_free hold while ``core_clk`` runs at least as fast as hclk.
+- Hold cells: 2,901 in the revision and 2,900 in the derivative, within 100 of the own check's limit of 3,000.
+  The derivative had 2,069 in R26, and the rise was not traced by end pin.
+- The revision's whole ``core_clk`` spread is 78.8 ps at SS against 80 ps, with its SRAMs up to 9.6 ps after
+  the registers.
+- The open points of release 1.5 stay open, except that the flag's flop is now on a chain and release 1.2's
+  DRC markers and sample belong to its metal-only change alone.
+
 Release 1.5: portrait derivative
 --------------------------------
 

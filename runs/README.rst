@@ -39,6 +39,8 @@ R23   (tree)     sign-off      +50.1     0        +15.1     0        0     39,24
 R24   (tree)     final         +40.6     0        +15.4     0        0     -        -       r21_tall.rst
 R25   b1e221d    sign-off      +47.2     0        +14.7     0        0     38,992   6,647   r21_tall.rst
 R26   233f31a    sign-off      +47.2     0        +14.7     0        0     38,992   6,647   r21_tall.rst
+R27   (tree)     sign-off      +46.0     0        +15.2     0        0     -        6,665   r27_reset.rst
+R28   b4ef45d    sign-off      +40.9     0        +14.9     0        0     40,090   6,790   r27_reset.rst
 ===== ========== ============= ========= ======== ========= ======== ===== ======== ======= ========================
 
 Cells and area are the synthesized netlist's for the placement runs and
@@ -58,4 +60,7 @@ a3b458f. R21 to R26 are the portrait derivative at 1,000 ps: R21 and R24 reached
 the final stage only, so their figures are the flow's, R21 and R22 ran on the
 working tree that became commit 959077f, R23 and R24 on working trees
 between commits 0012c00 and b1e221d, and R24 stands for five clock trials, of
-which the row gives the last.
+which the row gives the last. R27 and R28 are release 1.6's four repaired
+levels: R27 ran on working trees between commits 8f65ece and 1123b97 without
+the bench groups, and its row is ``gpm_eco1``'s; R28's row is the grade's, the
+worst setup of the four, whose figures for every level are in its record.
